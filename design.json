@@ -1,0 +1,34 @@
+{
+  "top": "qcache",
+  "files": [
+    "rtl/common/qcache_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/qbank/qbank.sv",
+    "rtl/qcache/droop_sensor.sv",
+    "rtl/qcache/qcache.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "ahb_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ahb_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "qcache_tb",
+    "files": ["tb/sensor_stimulus_pkg.sv", "tb/qcache_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/qcache_model.sv",
+  "macros": ["fakeram7_2048x39", "fakeregfile_128x64", "fakeram_256x64", "fakeram7_256x32", "droop_sensor"],
+  "platform": "asap7",
+  "flow": {"config": "flow/qcache/config.tcl", "sdc": ["constraints/qcache_func.sdc"]},
+  "goal": {"figure": "bench_ops_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,2 @@
+include = "signoff/qcache.limits.toml"
+design = "design.json"
