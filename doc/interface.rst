@@ -93,8 +93,10 @@ Mesh request ports
 asynchronously with the reset), and stays low after the release until the
 bank state and both handle tables have been cleared, which takes at most
 2,100 cycles of ``core_clk``. Otherwise ``reqN_ready`` falls only while the
-port's pipeline is full, while a handle table write holds the lookup for one
-cycle, or while a queue configuration waits for older requests to drain.
+port's pipeline is full, while a handle table write holds the lookups for one
+cycle, while an AHB read of a ``HANDLE`` or ``ASID`` register holds port 0's
+lookup for one cycle, or while a queue configuration waits for older requests
+to drain.
 
 Mesh response ports
 -------------------
@@ -325,8 +327,8 @@ transfer gets ERROR and changes nothing.
      - ``HANDLE[h]``, h = 0 to 2047
      - read, write
      - [9:0] physical queue, [25:10] address-space ID, [26] valid,
-       [27] enqueue permission, [28] dequeue permission, [29] stored parity
-       (read only, written by hardware)
+       [27] enqueue permission, [28] dequeue permission, [29] stored parity,
+       the XOR of bits 28 to 0 (read only, written by hardware)
    * - 0x2000 + 4c
      - ``ASID[c]``, c = 0 to 127
      - read, write

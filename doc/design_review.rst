@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before design work
+started. Each finding was shown with a concrete failing case, and the plan was
+fixed before the Specification and Interface documents were written. Any later
+change to the architecture is reviewed the same way and added here.
+
+The "covered by" column names the testbench run, the model or the flow run that
+shows the fix. Bench runs are selected with ``+test=NAME``, and flow runs are
+recorded in ``runs/``.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Queue 5 has waiters W1 and W2. The enqueue that completes W1 writes the
+       state word at bank edge 3, before W1's next field has been read, so the
+       head still names W1. The next enqueue answers W1 again and W2 starves.
+     - high
+     - A completing enqueue stalls bank edges 0 to 2 for two cycles and writes
+       its state word at bank edge 5 with the new head, in the slot that the
+       stall frees, and forwards it to the operations behind.
+     - bank pipeline model, ``directed`` (back-to-back enqueues to a queue
+       with one and with two waiters, mixed with other queues of the same
+       state SRAM)
+   * - R2
+     - Enqueues to queues 2, 4 and 2 arrive in consecutive cycles and the third
+       waits a cycle at issue. Its forwarding flag, set before the wait, now
+       points at the operation on queue 4, so queue 4's state is written into
+       queue 2.
+     - high
+     - Match flags are computed at bank edge 1 against the operations at bank
+       edges 2 and 3, and again in every cycle that the operation waits.
+     - bank pipeline model with issue stalls, ``directed`` (the same pattern
+       under egress backpressure)
+   * - R3
+     - Dequeues D1 and D2 park, then an enqueue completes D1. Its done
+       response must leave before D2's, which waits for a later enqueue, so
+       responses cannot leave in acceptance order. Holding the done would
+       deadlock a producer that waits for it.
+     - medium
+     - A parked dequeue takes effect when the enqueue that completes it is
+       accepted. Responses of one queue leave in the order of taking effect,
+       the waiter's entry before the enqueuer's done.
+     - queue protocol model, ``directed`` (two parked dequeues and two
+       enqueues, order checked)
+   * - R4
+     - First parks on two empty queues in consecutive cycles need four nodes
+       in two cycles, and one priority encoder gives one node a cycle. The pop
+       that empties a list must also free its spare node.
+     - medium
+     - Two priority encoders, one from each end of the free map. The pop that
+       empties a list frees the spare.
+     - ``directed`` (first parks on several empty queues in consecutive
+       cycles), ``limits`` (fill the waiter pool, drain it, fill it again to
+       the same count)
+   * - R5
+     - A configuration write waits in the core domain, ``ahb_rst_n`` is pulsed,
+       and the next transfer raises its request while the old one is still in
+       the core half. The late acknowledge ends the new transfer with OKAY
+       although it was never written.
+     - high
+     - The core half returns a synchronized busy level, and the slave starts a
+       request only when acknowledge and busy are both low.
+     - ``resets`` (``ahb_rst_n`` in each cycle of a transfer to the core side,
+       then a table write and read-back)
+   * - R6
+     - Queue 6 has 255 parked dequeues and is reconfigured. Keeping them lets
+       the new owner's entries reach the old owner's cores, dropping them leaks
+       every node, and answering all at once overruns the response buffer.
+     - high
+     - The bank pops each parked dequeue through the pipeline and answers it
+       with queue disabled, and the configuration takes effect after the last.
+     - ``reconfig`` (a queue with the most parked dequeues, egress
+       backpressured, responses counted, then the full pool parked again)
+   * - R7
+     - A flipped core bit turns core 6's request into core 7's. A parity error
+       response then goes to core 7, which takes it for the answer to its own
+       parked dequeue with the same tag and loses the entry.
+     - medium
+     - A header parity error gets no response. It is counted and its core, tag
+       and handle are logged for the AHB slave. Only an entry parity error is
+       answered.
+     - ``errors`` (header and entry bits flipped, responses and error
+       registers checked)
+   * - R8
+     - ``req0_valid`` is high and ``core_rst_n`` falls 300 ps after an edge.
+       The ready flop stays 1 until the next edge, where the mesh sees a
+       handshake and the port register is cleared, so the request is lost.
+     - high
+     - ``reqN_ready`` is the ready flop ANDed with the released core reset,
+       which asserts asynchronously.
+     - ``resets`` (each reset asserted between clock edges with valid high)
+   * - R9
+     - The bank's seven SRAMs are 277 um tall together against a 115 um edge.
+       In a 2 x 2 block the outer pair's pins face the backs of the inner
+       pair, with room for neither wires nor hold buffers.
+     - medium
+     - Three SRAM columns along the far edge, pins toward the logic, and a
+       5 um pin channel beside each column whose pins face another column.
+     - first placement and global route of ``qbank`` in ``runs/``, no
+       overflow at the SRAM pins
+   * - R10
+     - Two reserved slots for every enqueue among five in flight need ten free
+       entries, so at a depth of 12 issue stops once two responses wait.
+     - medium
+     - One slot per operation at issue. A completing enqueue reserves its
+       second slot during its stall.
+     - ``workload`` and ``limits`` at the chosen ``RESP_DEPTH``
+   * - R11
+     - With the tables against the sides of the spine, each obstructs M1 to M4
+       over 167 um, which covers the whole spine edge of both north partitions
+       and part of the south ones.
+     - high
+     - An 8 um pin channel between each table and the partitions, a spine of
+       about 116 um and a die of about 360 x 270 um.
+     - top floorplan and global route in ``runs/``, every partition pin
+       reached
+   * - R12
+     - The bank's units come to about 10,000 cells, and the whole
+       ``RESP_DEPTH`` range moves that by about 1,000, so no setting reaches
+       23,000. An outline sized for 23,000 cells would sit near 40%
+       utilization.
+     - medium
+     - The partition width is set from the synthesized area. If the bank is
+       off the estimate at either end of the range, the estimate is
+       corrected, and nothing is added to reach it.
+     - first synthesis of ``qbank`` in ``runs/``, and the README's target
+       table
+   * - R13
+     - A credit spent at edge 3 returns at edge 6 or 7, so a bank with one
+       input register takes one operation every three or four cycles. Four
+       banks then give 1.0 to 1.3 operations per cycle against 2.
+     - high
+     - Each bank input queue holds four operations, with a bypass that keeps
+       the latency, and each top response queue is four deep.
+     - ``workload`` (``FIGURE ops_per_kcycle`` against 2,000)
+   * - R14
+     - With three registers after the sensor, the first operation is refused
+       3.8 cycles after the alarm, with no margin to the limit of 4.
+     - medium
+     - The register beside the sensor drives the partitions' stall pins
+       directly, so the first refusal comes 2.8 cycles after the alarm.
+     - ``alarm`` (``FIGURE alarm_stall_cycles`` against 4)
+
+Second reading
+--------------
+
+A second reading of the fixed plan found three more faults. Each held for the
+plan as it stood, and each is fixed in the Interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - A request is checked against a valid handle, and software then revokes
+       the handle and reconfigures the queue for a new owner. The
+       configuration reaches the bank first, so the old owner's request
+       operates on the new owner's queue.
+     - high
+     - A configuration enters its bank only after every request that either
+       port checked before it has entered its bank or been rejected.
+     - ``reconfig`` (revoke and reconfigure while both ports send on the old
+       handle), queue protocol model
+   * - R16
+     - A lasting droop alarm holds the banks, so a queue configuration cannot
+       issue. Its AHB transfer never ends, and the AHB port that software
+       needs to raise the threshold or disable the sensor is locked.
+     - high
+     - The transfer ends once the configuration block holds the
+       configuration, and completion is read in ``CONFIG_STATUS``. A second
+       configuration while one is pending gets ERROR. The sensor registers
+       stay accessible.
+     - ``alarm`` (configure under a held alarm, then clear it over AHB),
+       ``errors`` (second configuration while one is pending)
+   * - R17
+     - An AHB table write is accepted just after ``core_rst_n`` releases, and
+       the table clear that follows the reset erases it, although the
+       transfer ended with OKAY.
+     - medium
+     - Every transfer gets ERROR until the bank and table clears have
+       finished.
+     - ``resets`` (AHB transfers in each cycle from the release to the end of
+       the clears)
