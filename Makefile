@@ -8,6 +8,7 @@ export TMPDIR ?= /tmp
 all: place-qcache
 
 include flow/flow.mk
+-include flow/backend.mk
 
 # run the bench and the sign-off checks that CI holds
 test:

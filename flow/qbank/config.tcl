@@ -1,0 +1,29 @@
+# Bank partition settings
+
+# Design
+set design qbank
+set sram_masters {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32}
+set macro_lefs [lmap master $sram_masters {file join $platform lef $master.lef}]
+set macro_libs [lmap master $sram_masters {file join $platform lib NLDM $master.lib}]
+set block_libs {}
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/qbank_func.sdc"}]
+
+# Synthesis
+set synth_blackboxes $sram_masters
+set synth_libs {}
+set blackbox_parameters {}
+set clock_period 1111
+
+# Floorplan
+set row_count 418
+set core_margin 1.08
+set core_width {}
+set target_utilization 0.56
+set ring_channel 5.0
+set pin_span {0.0 0.5}
+set pin_layers {M4 M6}
+
+# Placement
+set place_density 0.60
+set top_routing_layer M6
+set supply_nets {VDD VSS}
