@@ -61,13 +61,23 @@
     "top": "qcache_tb",
     "files": [
       "tb/sensor_stimulus_pkg.sv",
+      "tb/qcache_model.sv",
       "tb/qcache_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=alarm",
+      "+test=resets",
+      "+test=errors",
+      "+test=limits",
+      "+test=reconfig",
+      "+test=directed",
+      "+test=review",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
