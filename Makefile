@@ -8,7 +8,8 @@ export TMPDIR ?= /tmp
 all: place-qcache
 
 include flow/flow.mk
--include flow/backend.mk
+include flow/backend.mk
+-include flow/backend_top.mk
 
 # run the bench and the sign-off checks that CI holds
 test:

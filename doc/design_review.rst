@@ -156,8 +156,10 @@ Review of the plan
 Second reading
 --------------
 
-A second reading of the fixed plan found three more faults. Each held for the
-plan as it stood, and each is fixed in the Interface document.
+A second reading of the fixed plan found three more faults (R15 to R17), and
+the protocol models found two (R18 and R19). Each held for the plan as it
+stood. R15 to R17 are fixed in the Interface document, and R18 and R19 in the
+bank RTL and the Specification.
 
 .. list-table::
    :header-rows: 1
@@ -176,8 +178,8 @@ plan as it stood, and each is fixed in the Interface document.
      - high
      - A configuration enters its bank only after every request that either
        port checked before it has entered its bank or been rejected.
-     - ``reconfig`` (revoke and reconfigure while both ports send on the old
-       handle), queue protocol model
+     - ``review`` (an enqueue checked on a revoked handle and held by an
+       alarm, then a configuration for the new owner)
    * - R16
      - A lasting droop alarm holds the banks, so a queue configuration cannot
        issue. Its AHB transfer never ends, and the AHB port that software
@@ -187,8 +189,9 @@ plan as it stood, and each is fixed in the Interface document.
        configuration, and completion is read in ``CONFIG_STATUS``. A second
        configuration while one is pending gets ERROR. The sensor registers
        stay accessible.
-     - ``alarm`` (configure under a held alarm, then clear it over AHB),
-       ``errors`` (second configuration while one is pending)
+     - ``review`` (clearing a lasting alarm through the sensor registers
+       while a configuration is pending), ``reconfig`` (sensor access while a
+       configuration is pending)
    * - R17
      - An AHB table write is accepted just after ``core_rst_n`` releases, and
        the table clear that follows the reset erases it, although the
@@ -196,5 +199,25 @@ plan as it stood, and each is fixed in the Interface document.
      - medium
      - Every transfer gets ERROR until the bank and table clears have
        finished.
-     - ``resets`` (AHB transfers in each cycle from the release to the end of
-       the clears)
+     - ``review`` (table writes during and right after the clear, read back
+       after it)
+   * - R18
+     - A blocking dequeue parks, then two enqueues to its queue issue back to
+       back. The first completes the waiter and stalls, and the second makes
+       its update in the second stall cycle, when edges 2 and 3 hold bubbles.
+       No match flag points at the pop, so the second enqueue reads the stale
+       state word and completes the same waiter again. The bank pipeline model
+       found this in the plan as written.
+     - high
+     - A third match flag compares against the pop at bank edge 4 and takes
+       its state word, with the new waiter head from the response register.
+     - bank pipeline model, ``directed`` (R1 case with one parked dequeue and
+       three back-to-back enqueues)
+   * - R19
+     - With a response buffer of two entries, a completing enqueue and the
+       operation issued behind it hold both slots, so the enqueue never gets
+       its second slot and the bank deadlocks.
+     - low
+     - ``RESP_DEPTH`` must be at least 3. The planned range of 12 to 22 is
+       not affected.
+     - bank pipeline model

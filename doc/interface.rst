@@ -349,7 +349,7 @@ transfer gets ERROR and changes nothing.
      - ``CONFIG_STATUS``
      - read
      - [0] a queue configuration is pending, [1] the last queue configuration
-       has completed
+       has completed. Reset value 0.
    * - 0x800C
      - ``HEADER_ERRORS``
      - read, write
@@ -394,7 +394,9 @@ In the bank the configuration sets the base, size and enable, and clears head,
 tail and count. When the queue has parked dequeues, each is first answered
 with queue disabled, oldest first, one at a time, and the configuration takes
 effect after the last. Operations that the bank accepts after the
-configuration see the new state. When the configuration has taken effect,
+configuration see the new state. ``CONFIG_STATUS`` can read complete while the
+queue-disabled responses are still on their way to the ports, so a core must
+not reuse the tag of a parked dequeue until that dequeue has been answered. When the configuration has taken effect,
 ``CONFIG_STATUS`` reads 0b10.
 
 Sensor

@@ -185,8 +185,9 @@ are these.
      - 10
      - Offset of the next free entry.
    * - count
-     - 11
-     - Entries held, 0 to 1,024.
+     - 10
+     - Entries held, modulo 1,024. The full flag tells a full 1,024-entry
+       ring from an empty one.
    * - waiter head
      - 8
      - Node of the oldest parked dequeue.
@@ -199,9 +200,15 @@ are these.
    * - waiter list
      - 1
      - The queue has parked dequeues, so the waiter head and tail are valid.
-   * - parity
-     - 1
-     - Makes the count of ones in the word even. Written with every update.
+   * - empty, full
+     - 1, 1
+     - Computed by the update that wrote the word, so the next update on the
+       queue needs no count comparison in its own cycle.
+
+The plan gave the word a parity bit. The bank uses that bit and one count bit
+for the empty and full flags instead, which takes the count comparisons off the
+update loop, and no parity is kept because no outcome of a state parity error
+is specified.
 
 The 1,024 ring entries of a bank are shared by its 256 queues, and software
 places the rings in that space through the queue configuration. A ring is
@@ -347,8 +354,12 @@ state word would normally have been written.
 The bank therefore stalls bank edges 0 to 2 for two cycles. The state word of
 the enqueue is written at bank edge 5 with the new waiter head, in the write
 slot that the stall leaves free, and it is forwarded to the operations behind
-it. During the stall the enqueue reserves the second response buffer slot, and
-the stall lasts until it has one. Each completed waiter thus costs two cycles
+it. The operation directly behind the enqueue makes its update in the second
+stall cycle, while bank edges 2 and 3 hold bubbles, so a third match flag
+compares it against the pop at bank edge 4 and takes the pop's state word.
+Without that flag it reads the stale word and completes the same waiter again
+(finding R18 of the Design review). During the stall the enqueue reserves the
+second response buffer slot, and the stall lasts until it has one. Each completed waiter thus costs two cycles
 of bank throughput.
 
 Queue configuration
@@ -814,7 +825,17 @@ first synthesis to bring ``qbank`` nearest its estimate. Each entry holds 88
 bits and costs about 100 cells with its share of the read multiplexer, so the
 whole range moves the bank by about 1,000 cells. If the synthesized bank is
 still off the estimate at the end of the range, the estimate in this document
-is corrected, and no logic is added or removed to reach it.
+is corrected, and no logic is added or removed to reach it. ``RESP_DEPTH``
+must be at least 3, or a completing enqueue and the operation behind it can
+hold every slot and deadlock the bank (finding R19).
+
+The first synthesis of ``qbank`` gave 9,512 cells at ``RESP_DEPTH`` 22, 3,208
+of them scan flops (run r01 in the run records), and the mapped bank moved by
+about 1,400 cells between depths 12 and 22. The bank is therefore far below
+its estimate at either end of the range, as the Design review expected
+(finding R12). ``RESP_DEPTH`` is set to 22, the end nearest the estimate, and
+the bank's planned size is corrected to about 9,500 cells. Its outline follows
+from the synthesized area at 56% utilization.
 
 Main figures
 ------------
