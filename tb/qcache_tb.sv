@@ -1069,6 +1069,8 @@ module qcache_tb;
 
   task automatic test_workload();
     int ops_per_kcycle;
+    real window_start_ns;
+    real window_end_ns;
 
     note("configuring 64 queues, 16 per bank");
     setup_spread(16, 4);
@@ -1081,13 +1083,17 @@ module qcache_tb;
 
     note("measuring over 2000 cycles");
     open_window(2000);
+    window_start_ns = $realtime;
     run_traffic(2000);
+    window_end_ns = $realtime;
     drain(600, "workload");
     timing_record = 1'b0;
 
     ops_per_kcycle = window_accepts / 2;
     $display("FIGURE ops_per_kcycle %0d", ops_per_kcycle);
     $display("FIGURE latency_cycles %0d", max_latency);
+    $display("FIGURE window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE window_end_ns %0.1f", window_end_ns);
     if (ops_per_kcycle < 2000) fail($sformatf("throughput %0d operations per 1000 cycles, spec 2000", ops_per_kcycle));
     if (max_latency != LATENCY_CYCLES) fail($sformatf("contention-free latency %0d cycles, spec %0d", max_latency, LATENCY_CYCLES));
     note($sformatf("%0d done, %0d empty, %0d full", status_count[STATUS_DONE], status_count[STATUS_EMPTY],
