@@ -1421,6 +1421,11 @@ module qcache_tb;
     int result;
     logic [15:0] unmapped[8] = '{16'h2200, 16'h3000, 16'h5000, 16'h6004, 16'h8014, 16'h9000, 16'hC000, 16'hFFFC};
 
+    note("address-space registers keep their own values");
+    for (int c = 16; c < 64; c++) set_asid(c, 16'(16'h5000 + c));
+    for (int c = 72; c < 128; c++) set_asid(c, 16'(16'h5000 + c));
+    for (int c = 0; c < 128; c++) ahb_check(ASID_BASE + 16'(c * 4));
+
     note("setting up handles");
     map_handle(queue, queue, TENANT_A);
     configure_queue(queue, 2, 1'b1);
