@@ -77,7 +77,7 @@ build/qbank/4_place.odb: build/qbank/stamps/place.md5
 	$(call run_stage,qbank,4_place,SDC=$(QBANK_SDC) $(OPENROAD) flow/common/place.tcl)
 
 # One corner a session, or every view gets the slow clock-to-output
-build/qbank/stamps/abstract.md5: build/qbank/4_place.odb $(QBANK_SDC) $(QBANK_CONFIG) flow/qbank/abstract.tcl FORCE
+build/qbank/stamps/abstract.md5: build/qbank/5_scan.odb $(QBANK_SDC) $(QBANK_CONFIG) flow/qbank/abstract.tcl FORCE
 	$(stamp)
 build/qbank/views/qbank.lef build/qbank/views/qbank_ss.lib &: build/qbank/stamps/abstract.md5
 	$(call run_stage,qbank,5_abstract_ss,SDC=$(QBANK_SDC) CORNER=SS $(OPENROAD) flow/qbank/abstract.tcl)

@@ -1,6 +1,7 @@
 # Bank abstract views
 source [file join [file dirname [info script]] .. common setup.tcl]
-read_db $build/4_place.odb
+# Read the stitched placement, so that the scan outputs have arcs for the top
+read_db $build/5_scan.odb
 file mkdir $build/views
 
 # Read constraints without driving cells

@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command, with the commit
+that it ran on. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+derates and 30 ps setup uncertainty, and hold at the fast corner, unless a
+note says otherwise. Placement slack uses ideal clocks. SRAM timing rests on
+the fakeram typical-only models, so every slack figure here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, utilization
+   * - r01
+     - 6d80674
+     - ``qbank``
+     - placement
+     - +159.9
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 9,512 synthesized, 9,313 placed and 2,552 taps, 55.9%
+   * - r02
+     - 6d80674
+     - ``qcache``
+     - placement, stopped by its checks
+     - -20.5
+     - -38.6
+     - not timed
+     - not run
+     - not run
+     - 15,581 synthesized, 16,620 placed, 73.5% (die 298.9 x 246.2 um)
+   * - r03
+     - 94a7931
+     - ``qbank``
+     - scan, clock tree, global route
+     - +16.7
+     - 0
+     - +10.2
+     - none reported
+     - not run
+     - 12,904 after the tree and repair
+   * - r04
+     - 94a7931
+     - ``qbank``
+     - detailed route (see below)
+     -
+     -
+     -
+     -
+     - 1,484 markers at 90% of the second pass
+     -
+
+Records
+-------
+
+.. toctree::
+
+   r01_r02_first_placement
+   r03_qbank_clock_tree
+   bench_and_mutants
