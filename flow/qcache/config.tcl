@@ -3,9 +3,11 @@
 # Design
 set design qcache
 set table_master fakeram7_2048x39
-set macro_lefs [list $platform/lef/$table_master.lef $root/views/droop_sensor.lef $root/build/qbank/views/qbank.lef]
-set macro_libs [list $platform/lib/NLDM/$table_master.lib $root/views/droop_sensor_[string tolower $corner].lib]
-set block_libs [list $root/build/qbank/views/qbank_[string tolower $corner].lib]
+set bank_views [expr {[info exists ::env(QBANK_VIEWS)] ? [file normalize $::env(QBANK_VIEWS)] : "$root/build/qbank/views"}]
+set macro_lefs [list $platform/lef/$table_master.lef $root/views/droop_sensor.lef $bank_views/qbank.lef]
+set view_corner [string tolower [expr {[info exists corner] ? $corner : "SS"}]]
+set macro_libs [list $platform/lib/NLDM/$table_master.lib $root/views/droop_sensor_$view_corner.lib]
+set block_libs [list $bank_views/qbank_$view_corner.lib]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$root/constraints/qcache_func.sdc"}]
 set supply_nets {VDD VSS VDD_SNS}
 
@@ -19,7 +21,7 @@ set synth_libs [lmap master {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} 
 set clock_period 1111
 
 # Floorplan
-set spine_width 116.0
+set die_aspect [expr {4.0 / 3.0}]
 set bank_channel 10.8
 set table_channel 8.0
 

@@ -42,12 +42,17 @@ set row_height 0.27
 set margin 1.08
 set bottom_margin 2.16
 set bank_grid 2.16
-set spine [expr {round($spine_width / $site_width) * $site_width}]
 set channel [expr {round($bank_channel / $bank_grid) * $bank_grid}]
-set core_width [expr {2 * $bank_width + $spine}]
 set core_height [expr {2 * $bank_height + $channel}]
-set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $bottom_margin}]
+
+# Widen the spine to the die aspect
+# The spine takes whatever width the banks leave, which also sets the top
+# logic's density.
+set spine_width [expr {$die_aspect * $die_height - 2 * $bank_width - 2 * $margin}]
+set spine [expr {round($spine_width / $site_width) * $site_width}]
+set core_width [expr {2 * $bank_width + $spine}]
+set die_width [expr {$core_width + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $bottom_margin [expr {$margin + $core_width}] [expr {$bottom_margin + $core_height}]]

@@ -1,0 +1,54 @@
+# Top back end, from the placed top to sign-off
+
+QCACHE_BACKEND := $(QCACHE_CONFIG) flow/qcache/corners.tcl
+QCACHE_BANK_VIEWS := build/qbank/views/qbank.lef build/qbank/views/qbank_ss.lib build/qbank/views/qbank_ff.lib
+
+.PHONY: scan-qcache cts-qcache grt-qcache route-qcache final-qcache signoff-qcache flat-timing-qcache
+
+scan-qcache: build/qcache/5_scan.odb
+cts-qcache: build/qcache/5_cts.odb
+grt-qcache: build/qcache/5_1_grt.odb
+route-qcache: build/qcache/5_2_route.odb
+final-qcache: build/qcache/6_final.odb build/qcache/6_final.gds
+
+# Scan chains
+build/qcache/stamps/scan.md5: build/qcache/4_place.odb $(QCACHE_CONFIG) flow/qcache/scan_stitch.tcl FORCE
+	$(stamp)
+build/qcache/5_scan.odb: build/qcache/stamps/scan.md5
+	$(call run_stage,qcache,5_scan,$(OPENROAD) flow/qcache/scan_stitch.tcl)
+
+# Clock trees and repair
+build/qcache/stamps/cts.md5: build/qcache/5_scan.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \
+	flow/qcache/cts.tcl FORCE
+	$(stamp)
+build/qcache/5_cts.odb: build/qcache/stamps/cts.md5
+	$(call run_stage,qcache,5_cts,SDC=$(QCACHE_SDC) $(OPENROAD) flow/qcache/cts.tcl)
+
+# Global route and repair
+build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/qcache/route.tcl FORCE
+	$(stamp)
+build/qcache/5_1_grt.odb: build/qcache/stamps/grt.md5
+	$(call run_stage,qcache,5_1_grt,SDC=$(QCACHE_SDC) STEP=global $(OPENROAD) flow/qcache/route.tcl)
+
+# Detailed route
+build/qcache/stamps/route.md5: build/qcache/5_1_grt.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/qcache/route.tcl FORCE
+	$(stamp)
+build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
+	$(call run_stage,qcache,5_2_route,SDC=$(QCACHE_SDC) STEP=detailed $(OPENROAD) flow/qcache/route.tcl)
+
+# Fill, extraction and stream with the banks merged
+build/qcache/stamps/final.md5: build/qcache/5_2_route.odb build/qbank/6_final.gds $(QCACHE_SDC) $(QCACHE_BACKEND) \
+	flow/qcache/finish.tcl FORCE
+	$(stamp)
+build/qcache/6_final.odb build/qcache/6_final.def build/qcache/6_final.v build/qcache/6_final.gds &: \
+	build/qcache/stamps/final.md5
+	$(call run_stage,qcache,6_final,SDC=$(QCACHE_SDC) $(OPENROAD) flow/qcache/finish.tcl)
+
+# Sign-off
+signoff-qcache: build/qcache/6_final.odb build/qcache/6_final.gds build/qcache/1_synth.v
+	signoff run signoff/qcache.toml --out build/signoff/qcache
+
+# Flat timing across both levels in both modes
+flat-timing-qcache: build/qcache/6_final.v build/qbank/6_final.v
+	MODE=func sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee build/qcache/logs/flat_timing_func.log
+	MODE=shift sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee build/qcache/logs/flat_timing_shift.log

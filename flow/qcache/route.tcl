@@ -1,0 +1,93 @@
+# Top global and detailed routing
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level qcache
+set corner SS
+set build $root/build/$level
+set step $::env(STEP)
+source $root/flow/$level/config.tcl
+if {$step == "global"} {
+  read_db $build/5_cts.odb
+} else {
+  read_db $build/5_1_grt.odb
+}
+suppress_message STA 1212
+suppress_message STA 1111
+set start [clock seconds]
+source $root/flow/$level/corners.tcl
+
+# Read constraints of the built tree
+set ::clock_tree_built 1
+set ::leave_scan_enable_free 1
+read_sdc $sdc
+source $root/flow/common/parasitics.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
+
+# Set routing layers
+# M1 serves pin access only. The top routes up to M7 over the banks, which
+# keep M1 to M6. Clock nets stay on M4 and above, near the M5 estimate.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+
+if {$step == "global"} {
+  # Route globally
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt
+  puts "$design: global route done after [expr {[clock seconds] - $start}] s"
+
+  # Repair slew and capacitance on routed estimates
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+  # Repair setup, then hold at the fast corner
+  # Scan enable is held off for setup and freed for hold, as after the tree.
+  estimate_parasitics -global_routing
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 50
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use {HB*xp67_ASAP7*}
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  set_dont_use {HB*xp67_ASAP7*}
+  set_case_analysis 0 [get_ports scan_en]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_final.rpt
+  check_placement
+  global_connect
+  puts "$design: repair at global route done after [expr {[clock seconds] - $start}] s"
+
+  # Report functional timing on routed estimates
+  estimate_parasitics -global_routing
+  set report $build/reports/grt_timing.txt
+  report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
+  report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 >> $report
+  set summary [format "%s at global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps TNS %.1f ps at FF, %d s" \
+    $design [sta::worst_slack -scene SS -max] [sta::total_negative_slack -scene SS -max] \
+    [sta::worst_slack -scene FF -min] [sta::total_negative_slack -scene FF -min] [expr {[clock seconds] - $start}]]
+  set channel [open $build/reports/grt_summary.txt w]
+  puts $channel $summary
+  close $channel
+  puts $summary
+
+  write_db $build/5_1_grt.odb
+  puts "$design: wrote $build/5_1_grt.odb"
+} else {
+  # Route in detail
+  # The layers are those of set_routing_layers above.
+  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  puts "$design: detailed route done after [expr {[clock seconds] - $start}] s"
+
+  # Count the router's markers
+  set markers 0
+  if {[file exists $build/reports/route_drc.rpt]} {
+    set channel [open $build/reports/route_drc.rpt]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+  }
+  puts "$design: $markers routing markers left"
+
+  write_db $build/5_2_route.odb
+  puts "$design: wrote $build/5_2_route.odb"
+}
