@@ -603,6 +603,13 @@ x 115 + 12 = 242 um, which leaves about 14 um at the north and south edges for
 the top's buffers and routes. A table spans y = 98.4 to 265 um, and the sensor
 spans x = 168 to 192 um and y = 117 to 153 um.
 
+The synthesized partition is narrower than planned (90.4 um at 56%, run r01),
+so the built die keeps the 4:3 outline by widening the spine instead. The die
+is 328.3 x 246.2 um, the two partition rows and their 10.8 um channel fill the
+height, and the spine takes the 145.4 um that the partitions leave (run r05).
+The floorplan script derives these from the partition's outline, so they
+follow any later change of the partition.
+
 The pin channels keep the spine edges of the partitions open for pins, because
 each table obstructs M1 to M4 over a height of 166.6 um. The AHB slave is
 reached from the west channel through the pin channel, or over the table on M6.

@@ -53,13 +53,33 @@ the fakeram typical-only models, so every slack figure here is an estimate.
    * - r04
      - 94a7931
      - ``qbank``
-     - detailed route (see below)
+     - detailed route, stopped when its job ended
      -
      -
      -
      -
-     - 1,484 markers at 90% of the second pass
+     - 5,529 markers after the first pass, 783 after the second
      -
+   * - r05
+     - a42a023
+     - ``qcache``
+     - placement on the 4:3 die
+     - -9.2
+     - -16.4
+     - not timed
+     - not run
+     - not run
+     - 16,808 placed, 66.9% (die 328.3 x 246.2 um)
+   * - r06
+     - a42a023
+     - ``qcache``
+     - scan, clock trees, global route, on the placed bank's views
+     - -53.2
+     - -406.9
+     - +10.4
+     - none reported
+     - 7,424 markers at 70% of the first detailed pass, stopped
+     - 24,176 after repair, 68.1%
 
 Records
 -------
@@ -68,4 +88,5 @@ Records
 
    r01_r02_first_placement
    r03_qbank_clock_tree
+   r05_r06_top_clock_tree
    bench_and_mutants

@@ -19,19 +19,21 @@ the review table and the integration notes are in `doc/`.
 ## Status
 
 The design is not signed off. Both levels place at full size. The partition
-has reached detailed routing and the top has not yet been routed, so no level
-has a GDS, and no whole `signoff run` has been made. The bench passes every
+has reached detailed routing and the top global routing, on the placed
+partition's views, so no level has a GDS yet, and no whole `signoff run` has
+been made. The bench passes every
 run, mutants pass, and the two protocol models pass. Open items stand in
-`signoff/pending`. The figures below come from commit 94a7931 and the
-commits before it, as the run column says, and slack rests on the fakeram
+`signoff/pending`. The figures below come from commits 6d80674 to a42a023, as the run
+records in `runs/` say, and slack rests on the fakeram
 typical-only SRAM models, so every slack figure is an estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 900 MHz (1,111 ps) | met at placement and global route (estimate) | r01 to r05 |
+| Clock | 900 MHz (1,111 ps) | `qbank` met at global route, `qcache` 53 ps short (estimates) | r03, r06 |
 | `qbank` setup WNS at SS | 0 ps at sign-off, -55 ps at placement | +159.9 ps placed, +16.7 ps at global route | r01, r03 |
 | `qbank` hold WNS at FF | 0 ps | +10.2 ps at global route | r03 |
-| `qcache` setup WNS at SS | 0 ps at sign-off, -55 ps at placement | -9.2 ps placed | r05 |
+| `qcache` setup WNS at SS | 0 ps at sign-off, -55 ps at placement | -9.2 ps placed, -53.2 ps at global route | r05, r06 |
+| `qcache` hold WNS at FF | 0 ps | +10.4 ps at global route | r06 |
 | Throughput | 2,000 operations per 1,000 cycles | 2,000 | bench `workload` |
 | Contention-free latency | at most 15 cycles | 12 | bench `workload` |
 | Alarm to stalled issue | at most 4 cycles | 2.82 | bench `alarm` |
@@ -39,10 +41,10 @@ typical-only SRAM models, so every slack figure is an estimate.
 | `qcache` own cells | 30,000 (limit), 15,000 planned | 15,581 synthesized | r02 |
 | `RESP_DEPTH` | 12 to 22 | 22 | r01 |
 | Partition utilization | 56% | 55.9% | r01 |
-| Top aspect | about 4:3 | 1.21 (r02), widened in r05 | r02, r05 |
+| Top aspect | about 4:3 | 1.33 (328.3 x 246.2 um) | r05 |
 | Channels between partitions | at most 12 um | 10.8 um | r02 |
 | SLVT share | at most 25% per level | 9.7% (`qbank`), 6.0% (`qcache`) after synthesis | r01, r02 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 86.7%, 100% in control | m01 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 100% in control | m02 |
 | Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | not measured | |
 | Setup and hold with extracted parasitics, both modes | 0 ps | not measured | |
 | DRC, LVS | no class beyond a stock block's | not run | |
