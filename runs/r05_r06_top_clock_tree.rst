@@ -8,9 +8,13 @@ the spine 145.4 um, with the 8 um pin channels beside the tables, the sensor
 at the centre and a 10.8 um channel between north and south banks. The top
 logic's density fell from 73.5% to 66.9%.
 
+Built with ``make place-qcache`` from a clean clone, on the stitched
+partition's abstract:
+
 ::
 
-   qcache placed: 16808 cells (SLVT 2.3%), 6283 taps, 7 macros, utilization 66.9%, WNS -9.2 ps, TNS -16.4 ps, 190 s
+   qcache placed: 16823 cells (SLVT 2.3%), 6283 taps, 7 macros, utilization 66.9%, WNS -20.2 ps, TNS -20.2 ps, 206 s
+   qcache: placement checks passed
 
 Run r06 stitched fifteen ``core_clk`` chains of 353 to 360 flops and one
 ``ahb_clk`` chain of 107, and built the clock trees. The routed bank did not

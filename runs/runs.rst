@@ -63,13 +63,13 @@ the fakeram typical-only models, so every slack figure here is an estimate.
    * - r05
      - a42a023
      - ``qcache``
-     - placement on the 4:3 die
-     - -9.2
-     - -16.4
+     - placement on the 4:3 die, from a clean clone
+     - -20.2
+     - -20.2
      - not timed
      - not run
      - not run
-     - 16,808 placed, 66.9% (die 328.3 x 246.2 um)
+     - 16,823 placed, 66.9% (die 328.3 x 246.2 um)
    * - r06
      - a42a023
      - ``qcache``

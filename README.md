@@ -14,7 +14,7 @@ the two handle tables and the sensor, and the partition `qbank`, hardened once
 and placed four times. The specification, the port and register interface,
 the review table and the integration notes are in `doc/`.
 
-![qcache placed, with the four banks as macros (run r02)](runs/qcache_place.png)
+![qcache placed on its 4:3 die, with the four banks as macros (run r05)](runs/qcache_place.png)
 
 ## Status
 
@@ -32,7 +32,7 @@ typical-only SRAM models, so every slack figure is an estimate.
 | Clock | 900 MHz (1,111 ps) | `qbank` met at global route, `qcache` 53 ps short (estimates) | r03, r06 |
 | `qbank` setup WNS at SS | 0 ps at sign-off, -55 ps at placement | +159.9 ps placed, +16.7 ps at global route | r01, r03 |
 | `qbank` hold WNS at FF | 0 ps | +10.2 ps at global route | r03 |
-| `qcache` setup WNS at SS | 0 ps at sign-off, -55 ps at placement | -9.2 ps placed, -53.2 ps at global route | r05, r06 |
+| `qcache` setup WNS at SS | 0 ps at sign-off, -55 ps at placement | -20.2 ps placed, -53.2 ps at global route | r05, r06 |
 | `qcache` hold WNS at FF | 0 ps | +10.4 ps at global route | r06 |
 | Throughput | 2,000 operations per 1,000 cycles | 2,000 | bench `workload` |
 | Contention-free latency | at most 15 cycles | 12 | bench `workload` |
