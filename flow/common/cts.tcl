@@ -168,10 +168,11 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 50
 puts "$design: setup repair done after [expr {[clock seconds] - $start}] s"
 
 # Repair hold at the fast corner
-# The HB delay cells are freed for hold. The margin leaves room for routing
-# and for the fast corner of a flat timing run.
+# The HB delay cells are freed for hold. The 8 ps margin covers the 4 to 6 ps
+# by which flat timing reads hold inside a partition worse than the partition
+# alone. A 15 ps margin put a buffer on nearly every shift hop (2,426 in all).
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
 set_dont_use {HB*xp67_ASAP7*}
 puts "$design: hold repair done after [expr {[clock seconds] - $start}] s"
 

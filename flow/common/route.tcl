@@ -63,7 +63,7 @@ if {$step == "global"} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 50
   unset_dont_use {HB*xp67_ASAP7*}
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 30
   set_dont_use {HB*xp67_ASAP7*}
   global_route -start_incremental
   detailed_placement

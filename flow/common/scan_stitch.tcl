@@ -24,18 +24,70 @@ if {$chain_length > 600} {
   error "$design: chains of $chain_length flops exceed 600"
 }
 
-# Split the flops into bands by height
-# Each chain takes one band of equal count, starting with the lowest. The
-# scan ports lie on the east edge, so a chain runs west along the lower half
-# of its band and returns east along the upper half.
-set by_height [lsort -integer -index 2 [lmap inst $flops {list $inst {*}[$inst getLocation]}]]
+# Group the flops by clock net
+# Flops behind one clock gate share a subtree after CTS, so a chain that
+# steps through one group at a time sees little skew between neighbours.
+# Ordered by location alone, most shift hops crossed two gated subtrees and
+# needed a hold buffer each.
+set groups [dict create]
+foreach inst $flops {
+  dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+}
+puts "$design: [dict size $groups] clock groups"
+
+# Order the groups and the flops in each by nearest neighbour
+# The walk starts at the scan ports on the east edge and takes the nearest
+# remaining group centre, then the nearest remaining flop within the group.
+proc nearest_walk {items start_x start_y} {
+  set order {}
+  set x $start_x
+  set y $start_y
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order [lindex $item 0]
+    set x [lindex $item 1]
+    set y [lindex $item 2]
+  }
+  return $order
+}
+set port_box [[$block findBTerm scan_in\[0\]] getBBox]
+set centres {}
+dict for {net members} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lappend centres [list $net [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+set ordered {}
+set x [$port_box xMin]
+set y [$port_box yMin]
+foreach net [nearest_walk $centres $x $y] {
+  set members [lmap inst [dict get $groups $net] {list $inst {*}[$inst getLocation]}]
+  set walk [nearest_walk $members $x $y]
+  lappend ordered {*}$walk
+  lassign [[lindex $walk end] getLocation] x y
+}
+
+# Cut the walk into chains of equal length
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set band [lrange $by_height [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set outward [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-  set inward [lsort -integer -increasing -index 1 [lrange $band $half end]]
-  lappend chains [lmap entry [concat $outward $inward] {lindex $entry 0}]
+  lappend chains [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
 }
 
 # Stitch each chain
