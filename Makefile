@@ -10,6 +10,7 @@ all: place-qcache
 include flow/flow.mk
 include flow/backend.mk
 include flow/backend_top.mk
+include flow/targets.mk
 
 # run the bench and the sign-off checks that CI holds
 test:

@@ -398,6 +398,15 @@ Clocks, resets and crossings
 
 In the ``shift`` mode both clocks run at 100 MHz (10,000 ps).
 
+Each clock tree is held to a skew of at most 111 ps (10% of the ``core_clk``
+period) between any two register or macro clock pins of its level, at SS and
+at FF without derates, which with the 30 ps setup uncertainty leaves 87% of
+the cycle to the logic. The insertion delay from the clock port is at most
+333 ps (30% of the period) within ``qbank`` and 556 ps (50%) at the top,
+counted there to each bank's latest register through its view, because the 5%
+derates cost a tenth of the unshared clock path and 556 ps then costs at most
+56 ps (5% of the period).
+
 Each reset asserts asynchronously and releases through a ``reset_sync`` in its
 own domain. Each partition synchronizes its copy of ``core_rst_n`` again, so
 the release reaches the banks through a synchronizer placed beside them. Every
@@ -610,6 +619,11 @@ height, and the spine takes the 145.4 um that the partitions leave (run r05).
 The floorplan script derives these from the partition's outline, so they
 follow any later change of the partition.
 
+The die's width over its height must lie within 5% of 4:3 (1.27 to 1.40). A
+plain channel is the gap between a partition and a partition or macro that
+faces it with no other macro in between, and it is at most 12 um wide, so the
+spine, which holds the tables and the sensor, is not one.
+
 The pin channels keep the spine edges of the partitions open for pins, because
 each table obstructs M1 to M4 over a height of 166.6 um. The AHB slave is
 reached from the west channel through the pin channel, or over the table on M6.
@@ -642,7 +656,9 @@ a 1.08 um margin. The height is set by its tallest SRAM column (109.2 um). The
 row count is even, so the mirrored copies stay on the top's row grid. The width
 is set after the first synthesis for 56% utilization, counted as standard
 cells, taps and macros over the core area, and the outline is fixed at RTL
-freeze.
+freeze. From placement to the final layout the utilization must stay within 2
+points of 56%, which covers the tie cells, clock buffers and repair buffers
+that come and go inside the frozen outline.
 
 The SRAMs stand in three columns along the edge away from the spine (west in
 the ``qbank`` master).
@@ -724,7 +740,9 @@ Routing layers and power
 ``VDD`` and ``VSS`` come from C4 bumps on M9. ``VDD_SNS`` comes from its own
 bump above the sensor through a via stack of its own to the M6 power pins of
 the sensor, and the core straps are cut over the sensor. ``VDD_SNS`` is tied to
-no core rail, and ``VSS`` is shared.
+no core rail, and ``VSS`` is shared. ``VDD_SNS`` must connect exactly the
+sensor's ``VDD_SNS`` pin and its own port, and every shape of it must lie over
+the sensor and its 5 um halo, where its stack rises to the bump.
 
 For static IR drop each SRAM is taken at 3 mW and the sensor at 1 mW. The power
 of the logic comes from the activity of the workload run of the testbench and
@@ -755,7 +773,9 @@ The larger share goes to the top, which carries the current of all four
 partitions through M7 to M9 and the bumps. On ``VDD_SNS`` the 2% allows 14 mV /
 1.43 mA = 9.8 ohm from the bump to the sensor pins.
 
-SLVT cells are at most 25% of the cells at each level.
+SLVT cells (masters ending in ``_SL``) are at most 25% of the standard cells
+at each level, where fillers, decaps and taps are physical only and are not
+counted.
 
 Timing
 ------
@@ -896,6 +916,11 @@ The figures below are derived from this plan. None has been measured yet.
      - 600 flops
      - 48 chains
      - not yet measured
+
+``make targets-qbank`` and ``make targets-qcache`` measure the floorplan, SLVT,
+sensor supply and clock tree targets that the sign-off command does not judge
+on each level's final layout, and write the figures to
+``build/LEVEL/reports/targets.txt``.
 
 The testbench prints the first three as ``FIGURE latency_cycles``,
 ``FIGURE ops_per_kcycle`` and ``FIGURE alarm_stall_cycles`` in its workload and

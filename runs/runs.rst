@@ -90,3 +90,4 @@ Records
    r03_qbank_clock_tree
    r05_r06_top_clock_tree
    bench_and_mutants
+   target_scripts
