@@ -28,6 +28,7 @@ module config_block
   // address-space file
   output logic asid_write,
   output logic asid_read,
+  output logic [CORE_WIDTH-1:0] asid_read_core,
   output logic [CORE_WIDTH-1:0] asid_core,
   output logic [ASID_WIDTH-1:0] asid_write_data,
   input  logic [ASID_WIDTH-1:0] asid_read_data,
@@ -67,7 +68,7 @@ module config_block
   localparam logic [15:2] HEADER_ERRORS = 14'h2003;
   localparam logic [15:2] HEADER_ERROR_LOG = 14'h2004;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     ACCESS_IDLE,
     ACCESS_DECODE,
     ACCESS_TABLE_WRITE,
@@ -75,6 +76,7 @@ module config_block
     ACCESS_TABLE_DATA,
     ACCESS_ASID_WRITE,
     ACCESS_ASID_READ,
+    ACCESS_ASID_DATA,
     ACCESS_ANSWER
   } access_state_t;
 
@@ -106,6 +108,8 @@ module config_block
   logic [31:0] register_value;
   logic response_load;
   logic response_clock;
+  logic [ASID_WIDTH-1:0] asid_value;
+  logic asid_clock;
 
   logic clearing;
   logic [HANDLE_WIDTH-1:0] clear_index;
@@ -191,10 +195,11 @@ module config_block
         end
       end
       ACCESS_TABLE_READ: access_next = ACCESS_TABLE_DATA;
+      ACCESS_ASID_READ: access_next = ACCESS_ASID_DATA;
       ACCESS_TABLE_WRITE,
       ACCESS_TABLE_DATA,
       ACCESS_ASID_WRITE,
-      ACCESS_ASID_READ: access_next = ACCESS_ANSWER;
+      ACCESS_ASID_DATA: access_next = ACCESS_ANSWER;
       ACCESS_ANSWER: begin
         if (!request_sync) begin
           access_next = ACCESS_IDLE;
@@ -217,8 +222,22 @@ module config_block
     end
   end
 
+  // Register the ASID read before the response multiplexer
+  // The 128-way read of the address-space file and the response multiplexer
+  // do not fit in one core_clk cycle, so an ASID read takes one cycle more.
+  clock_gate u_asid_gate (
+    .clk(clk),
+    .enable(asid_read),
+    .test_enable(scan_en),
+    .gated_clk(asid_clock)
+  );
+
+  always_ff @(posedge asid_clock) begin
+    asid_value <= asid_read_data;
+  end
+
   // Response data and error, held while acknowledge is high
-  assign response_load = access_state == ACCESS_DECODE || access_state == ACCESS_TABLE_DATA || access_state == ACCESS_ASID_READ;
+  assign response_load = access_state == ACCESS_DECODE || access_state == ACCESS_TABLE_DATA || access_state == ACCESS_ASID_DATA;
 
   clock_gate u_response_gate (
     .clk(clk),
@@ -230,7 +249,7 @@ module config_block
   always_ff @(posedge response_clock) begin
     case (access_state)
       ACCESS_TABLE_DATA: response_data <= 32'(table_read_data);
-      ACCESS_ASID_READ: response_data <= 32'(asid_read_data);
+      ACCESS_ASID_DATA: response_data <= 32'(asid_value);
       default: response_data <= register_value;
     endcase
     response_error <= access_state == ACCESS_DECODE && decode_error;
@@ -266,6 +285,14 @@ module config_block
   assign asid_read = access_state == ACCESS_ASID_READ;
   assign asid_core = clearing ? clear_index[CORE_WIDTH-1:0] : address[8:2];
   assign asid_write_data = clearing ? '0 : data[ASID_WIDTH-1:0];
+
+  // Copy the row of an ASID read
+  // Its own copy keeps the clear multiplexer and the table address load off
+  // port 0's read select. The copy is loaded in the decode cycle, ahead of
+  // the read.
+  always_ff @(posedge clk) begin
+    asid_read_core <= address[8:2];
+  end
 
   // Register writes
   assign sensor_write = access_state == ACCESS_DECODE && !decode_error && write && address == SENSOR_CONTROL;

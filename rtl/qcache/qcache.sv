@@ -107,6 +107,7 @@ module qcache
   logic [1:0][STATUS_WIDTH-1:0] reject_head_status;
   logic [1:0][CORE_WIDTH-1:0] reject_head_core;
   logic [1:0][TAG_WIDTH-1:0] reject_head_tag;
+  logic [1:0] reject_head_parity;
   logic [1:0] reject_pop;
 
   // bank pins
@@ -135,6 +136,7 @@ module qcache
   logic [BANKS-1:0][CORE_WIDTH-1:0] head_core;
   logic [BANKS-1:0][TAG_WIDTH-1:0] head_tag;
   logic [BANKS-1:0][ENTRY_WIDTH-1:0] head_entry;
+  logic [BANKS-1:0] head_parity;
   logic [BANKS-1:0] head_pop;
 
   logic [1:0] egress_ready;
@@ -143,6 +145,7 @@ module qcache
   logic [1:0][CORE_WIDTH-1:0] egress_core;
   logic [1:0][TAG_WIDTH-1:0] egress_tag;
   logic [1:0][ENTRY_WIDTH-1:0] egress_entry;
+  logic [1:0] egress_parity;
 
   // AHB crossing
   logic ahb_request;
@@ -162,6 +165,7 @@ module qcache
   logic [TABLE_WIDTH-1:0] access_data;
   logic asid_write;
   logic asid_read;
+  logic [CORE_WIDTH-1:0] asid_read_core;
   logic [CORE_WIDTH-1:0] asid_core;
   logic [ASID_WIDTH-1:0] asid_write_data;
   logic lookup_hold;
@@ -253,7 +257,7 @@ module qcache
     .write_asid(asid_write_data),
     .read_core(port_core),
     .access_read(asid_read),
-    .access_core(asid_core),
+    .access_core(asid_read_core),
     .read_asid(port_asid)
   );
 
@@ -333,6 +337,7 @@ module qcache
       .head_status(reject_head_status[port]),
       .head_core(reject_head_core[port]),
       .head_tag(reject_head_tag[port]),
+      .head_parity(reject_head_parity[port]),
       .pop(reject_pop[port])
     );
   end
@@ -490,6 +495,7 @@ module qcache
       .head_core(head_core[bank]),
       .head_tag(head_tag[bank]),
       .head_entry(head_entry[bank]),
+      .head_parity(head_parity[bank]),
       .pop(head_pop[bank])
     );
   end
@@ -504,18 +510,21 @@ module qcache
     .bank_core(head_core),
     .bank_tag(head_tag),
     .bank_entry(head_entry),
+    .bank_parity(head_parity),
     .bank_pop(head_pop),
     .reject_valid(reject_valid),
     .reject_status(reject_head_status),
     .reject_core(reject_head_core),
     .reject_tag(reject_head_tag),
+    .reject_parity(reject_head_parity),
     .reject_pop(reject_pop),
     .egress_ready(egress_ready),
     .egress_valid(egress_valid),
     .egress_status(egress_status),
     .egress_core(egress_core),
     .egress_tag(egress_tag),
-    .egress_entry(egress_entry)
+    .egress_entry(egress_entry),
+    .egress_parity(egress_parity)
   );
 
   // Response ports
@@ -528,6 +537,7 @@ module qcache
     .in_core(egress_core[0]),
     .in_tag(egress_tag[0]),
     .in_entry(egress_entry[0]),
+    .in_parity(egress_parity[0]),
     .in_ready(egress_ready[0]),
     .rsp_valid(rsp0_valid),
     .rsp_ready(rsp0_ready),
@@ -547,6 +557,7 @@ module qcache
     .in_core(egress_core[1]),
     .in_tag(egress_tag[1]),
     .in_entry(egress_entry[1]),
+    .in_parity(egress_parity[1]),
     .in_ready(egress_ready[1]),
     .rsp_valid(rsp1_valid),
     .rsp_ready(rsp1_ready),
@@ -604,6 +615,7 @@ module qcache
     .table_read_data(table_read_data[0][TABLE_PARITY_BIT:0]),
     .asid_write(asid_write),
     .asid_read(asid_read),
+    .asid_read_core(asid_read_core),
     .asid_core(asid_core),
     .asid_write_data(asid_write_data),
     .asid_read_data(port_asid[0]),

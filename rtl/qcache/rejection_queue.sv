@@ -19,17 +19,19 @@ module rejection_queue
   output logic [STATUS_WIDTH-1:0] head_status,
   output logic [CORE_WIDTH-1:0] head_core,
   output logic [TAG_WIDTH-1:0] head_tag,
+  output logic head_parity,
   input  logic pop
 );
 
   // Two entries let rejections stream at one a cycle against a registered room flag
   localparam int DEPTH = 2;
-  localparam int WIDTH = STATUS_WIDTH + CORE_WIDTH + TAG_WIDTH;
+  localparam int WIDTH = STATUS_WIDTH + CORE_WIDTH + TAG_WIDTH + 1;
 
   wire [WIDTH-1:0] entries [DEPTH];
   logic write_pointer;
   logic read_pointer;
   logic [1:0] count;
+  logic parity;
 
   // Pointers and count
   always_ff @(posedge clk) begin
@@ -47,6 +49,9 @@ module rejection_queue
   assign room = count != 2'(DEPTH);
   assign head_valid = count != '0;
 
+  // Add even parity over the fields that a rejection carries
+  assign parity = ^{write_status, write_core, write_tag};
+
   // Entries
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic entry_clock;
@@ -60,12 +65,12 @@ module rejection_queue
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {write_status, write_core, write_tag};
+      entry <= {write_status, write_core, write_tag, parity};
     end
 
     assign entries[slot] = entry;
   end
 
-  assign {head_status, head_core, head_tag} = entries[read_pointer];
+  assign {head_status, head_core, head_tag, head_parity} = entries[read_pointer];
 
 endmodule

@@ -13,6 +13,7 @@ module response_crossbar
   input  logic [BANKS-1:0][CORE_WIDTH-1:0] bank_core,
   input  logic [BANKS-1:0][TAG_WIDTH-1:0] bank_tag,
   input  logic [BANKS-1:0][ENTRY_WIDTH-1:0] bank_entry,
+  input  logic [BANKS-1:0] bank_parity,
   output logic [BANKS-1:0] bank_pop,
 
   // rejection queue heads, one per port
@@ -20,6 +21,7 @@ module response_crossbar
   input  logic [1:0][STATUS_WIDTH-1:0] reject_status,
   input  logic [1:0][CORE_WIDTH-1:0] reject_core,
   input  logic [1:0][TAG_WIDTH-1:0] reject_tag,
+  input  logic [1:0] reject_parity,
   output wire [1:0] reject_pop,
 
   // port output stages
@@ -28,7 +30,8 @@ module response_crossbar
   output wire [1:0][STATUS_WIDTH-1:0] egress_status,
   output wire [1:0][CORE_WIDTH-1:0] egress_core,
   output wire [1:0][TAG_WIDTH-1:0] egress_tag,
-  output wire [1:0][ENTRY_WIDTH-1:0] egress_entry
+  output wire [1:0][ENTRY_WIDTH-1:0] egress_entry,
+  output wire [1:0] egress_parity
 );
 
   // sources of a port: the four banks, then the port's rejections
@@ -45,6 +48,7 @@ module response_crossbar
     logic [CORE_WIDTH-1:0] core;
     logic [TAG_WIDTH-1:0] tag;
     logic [ENTRY_WIDTH-1:0] entry;
+    logic parity;
 
     // Collect the sources that hold a response for this port
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_request
@@ -71,12 +75,14 @@ module response_crossbar
       core = port_grant[BANKS] ? reject_core[port] : '0;
       tag = port_grant[BANKS] ? reject_tag[port] : '0;
       entry = '0;
+      parity = port_grant[BANKS] & reject_parity[port];
       for (int bank = 0; bank < BANKS; bank++) begin
         if (port_grant[bank]) begin
           status = status | bank_status[bank];
           core = core | bank_core[bank];
           tag = tag | bank_tag[bank];
           entry = entry | bank_entry[bank];
+          parity = parity | bank_parity[bank];
         end
       end
     end
@@ -86,6 +92,7 @@ module response_crossbar
     assign egress_core[port] = core;
     assign egress_tag[port] = tag;
     assign egress_entry[port] = entry;
+    assign egress_parity[port] = parity;
     assign reject_pop[port] = port_grant[BANKS];
   end
 

@@ -13,6 +13,7 @@ module response_egress
   input  logic [CORE_WIDTH-1:0] in_core,
   input  logic [TAG_WIDTH-1:0] in_tag,
   input  logic [ENTRY_WIDTH-1:0] in_entry,
+  input  logic in_parity,
   output logic in_ready,
 
   // mesh response port
@@ -38,8 +39,8 @@ module response_egress
   logic output_clock;
   logic skid_clock;
 
-  // Add even parity
-  assign incoming = {in_status, in_core, in_tag, in_entry, ^{in_status, in_core, in_tag, in_entry}};
+  // Parity arrives with the response
+  assign incoming = {in_status, in_core, in_tag, in_entry, in_parity};
 
   // Output register and skid control
   assign output_free = !output_valid | rsp_ready;

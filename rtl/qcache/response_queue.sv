@@ -23,16 +23,18 @@ module response_queue
   output logic [CORE_WIDTH-1:0] head_core,
   output logic [TAG_WIDTH-1:0] head_tag,
   output logic [ENTRY_WIDTH-1:0] head_entry,
+  output logic head_parity,
   input  logic pop
 );
 
   localparam int POINTER_WIDTH = $clog2(TOP_RESPONSE_DEPTH);
-  localparam int WIDTH = 1 + STATUS_WIDTH + CORE_WIDTH + TAG_WIDTH + ENTRY_WIDTH;
+  localparam int WIDTH = 1 + STATUS_WIDTH + CORE_WIDTH + TAG_WIDTH + ENTRY_WIDTH + 1;
 
   wire [WIDTH-1:0] entries [TOP_RESPONSE_DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH:0] count;
+  logic parity;
 
   // Pointers, count and credit return
   // The bank sends only against a credit, so a write never finds the queue full.
@@ -50,6 +52,12 @@ module response_queue
     end
   end
 
+  // Add even parity on the way in
+  // The parity is stored with the response rather than formed after the
+  // response crossbar, where it would follow the head and grant multiplexers
+  // in the same cycle.
+  assign parity = ^{rsp_status, rsp_core, rsp_tag, rsp_entry};
+
   // Entries
   for (genvar slot = 0; slot < TOP_RESPONSE_DEPTH; slot++) begin : g_entry
     logic entry_clock;
@@ -63,7 +71,7 @@ module response_queue
     );
 
     always_ff @(posedge entry_clock) begin
-      entry <= {rsp_port, rsp_status, rsp_core, rsp_tag, rsp_entry};
+      entry <= {rsp_port, rsp_status, rsp_core, rsp_tag, rsp_entry, parity};
     end
 
     assign entries[slot] = entry;
@@ -71,6 +79,6 @@ module response_queue
 
   // Head
   assign head_valid = count != '0;
-  assign {head_port, head_status, head_core, head_tag, head_entry} = entries[read_pointer];
+  assign {head_port, head_status, head_core, head_tag, head_entry, head_parity} = entries[read_pointer];
 
 endmodule
