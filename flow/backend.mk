@@ -39,7 +39,8 @@ build/qbank/5_2_route.odb: build/qbank/stamps/route.md5
 # Fill, extraction and stream
 build/qbank/stamps/final.md5: build/qbank/5_2_route.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/finish.tcl FORCE
 	$(stamp)
-build/qbank/6_final.odb build/qbank/6_final.def build/qbank/6_final.v build/qbank/6_final.gds &: build/qbank/stamps/final.md5
+build/qbank/6_final.odb build/qbank/6_final.def build/qbank/6_final.v build/qbank/6_final.spef \
+	build/qbank/6_final.gds &: build/qbank/stamps/final.md5
 	$(call run_stage,qbank,6_final,SDC=$(QBANK_SDC) $(OPENROAD_ROUTE) flow/common/finish.tcl)
 
 # Views for the top, one corner a session
@@ -54,6 +55,9 @@ build/qbank/stamps/views.done: build/qbank/stamps/views.md5
 	$(call run_stage,qbank,6_views_ff,SDC=$(QBANK_SDC) CORNER=FF $(OPENROAD_ROUTE) flow/qbank/views.tcl)
 	cp build/qbank/6_final.v build/qbank/views/qbank.v
 	touch $@
+build/qbank/views/qbank.lef build/qbank/views/qbank_ss.lib build/qbank/views/qbank_tt.lib \
+	build/qbank/views/qbank_ff.lib build/qbank/views/qbank.v &: build/qbank/stamps/views.done
+	@test -s $@
 
 # Scan shift through every chain of the final netlist
 build/qbank/reports/scan_shift.txt: build/qbank/6_final.v build/qbank/reports/scan_chains.txt \

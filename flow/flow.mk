@@ -49,8 +49,8 @@ synth-qbank: build/qbank/1_synth.v
 floorplan-qbank: build/qbank/2_floorplan.odb
 pdn-qbank: build/qbank/3_pdn.odb
 place-qbank: build/qbank/4_place.odb
-abstract-qbank: build/qbank/views/qbank.lef build/qbank/views/qbank_ss.lib \
-	build/qbank/views/qbank_tt.lib build/qbank/views/qbank_ff.lib
+abstract-qbank: build/qbank/abstract/qbank.lef build/qbank/abstract/qbank_ss.lib \
+	build/qbank/abstract/qbank_tt.lib build/qbank/abstract/qbank_ff.lib
 image-qbank: build/qbank/reports/place.png
 
 build/qbank/stamps/synth.md5: $(QBANK_RTL) $(QBANK_CONFIG) flow/common/synth.tcl flow/common/scan_swap.tcl FORCE
@@ -79,11 +79,11 @@ build/qbank/4_place.odb: build/qbank/stamps/place.md5
 # One corner a session, or every view gets the slow clock-to-output
 build/qbank/stamps/abstract.md5: build/qbank/5_scan.odb $(QBANK_SDC) $(QBANK_CONFIG) flow/qbank/abstract.tcl FORCE
 	$(stamp)
-build/qbank/views/qbank.lef build/qbank/views/qbank_ss.lib &: build/qbank/stamps/abstract.md5
+build/qbank/abstract/qbank.lef build/qbank/abstract/qbank_ss.lib &: build/qbank/stamps/abstract.md5
 	$(call run_stage,qbank,5_abstract_ss,SDC=$(QBANK_SDC) CORNER=SS $(OPENROAD) flow/qbank/abstract.tcl)
-build/qbank/views/qbank_tt.lib: build/qbank/stamps/abstract.md5
+build/qbank/abstract/qbank_tt.lib: build/qbank/stamps/abstract.md5
 	$(call run_stage,qbank,5_abstract_tt,SDC=$(QBANK_SDC) CORNER=TT $(OPENROAD) flow/qbank/abstract.tcl)
-build/qbank/views/qbank_ff.lib: build/qbank/stamps/abstract.md5
+build/qbank/abstract/qbank_ff.lib: build/qbank/stamps/abstract.md5
 	$(call run_stage,qbank,5_abstract_ff,SDC=$(QBANK_SDC) CORNER=FF $(OPENROAD) flow/qbank/abstract.tcl)
 
 build/qbank/reports/place.png: build/qbank/4_place.odb flow/common/image.py
@@ -91,11 +91,15 @@ build/qbank/reports/place.png: build/qbank/4_place.odb flow/common/image.py
 		klayout -zz -r flow/common/image.py)
 
 # qcache
+# The top is built on the routed partition's views. CI gives it the placed
+# partition's abstract instead (QBANK_VIEWS=build/qbank/abstract).
 QCACHE_SDC ?= constraints/qcache_func.sdc
+QBANK_VIEWS ?= build/qbank/views
+export QBANK_VIEWS
 QCACHE_VIEWS := views/droop_sensor.lef $(wildcard views/droop_sensor_*.lib) \
-	build/qbank/views/qbank.lef build/qbank/views/qbank_ss.lib
+	$(QBANK_VIEWS)/qbank.lef $(QBANK_VIEWS)/qbank_ss.lib
 QCACHE_CONFIG := flow/qcache/config.tcl $(COMMON)
-QCACHE_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef views/droop_sensor.lef build/qbank/views/qbank.lef
+QCACHE_LEFS := $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef views/droop_sensor.lef $(QBANK_VIEWS)/qbank.lef
 
 synth-qcache: build/qcache/1_synth.v
 floorplan-qcache: build/qcache/2_floorplan.odb
