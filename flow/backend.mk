@@ -62,7 +62,7 @@ build/qbank/views/qbank.lef build/qbank/views/qbank_ss.lib build/qbank/views/qba
 # Scan shift through every chain of the final netlist
 build/qbank/reports/scan_shift.txt: build/qbank/6_final.v build/qbank/reports/scan_chains.txt \
 	scripts/scan_shift_sim.sh scripts/scan_shift_sim.sv scripts/scan_shift_cells.v | libs
-	$(call run_stage,qbank,scan_shift,scripts/scan_shift_sim.sh build/qbank/6_final.v build/qbank/reports/scan_chains.txt $@)
+	$(call run_stage,qbank,scan_shift,scripts/scan_shift_sim.sh qbank)
 
 # Sign-off
 signoff-qbank: build/qbank/6_final.odb build/qbank/6_final.gds build/qbank/1_synth.v

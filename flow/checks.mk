@@ -1,0 +1,11 @@
+# Project checks across the hierarchy
+
+.PHONY: scan-shift-qcache
+
+scan-shift-qcache: build/qcache/reports/scan_shift.txt
+
+# Scan shift through every top and bank chain of the final netlists
+build/qcache/reports/scan_shift.txt: build/qcache/6_final.v build/qcache/reports/scan_chains.txt \
+	build/qbank/views/qbank.v build/qbank/reports/scan_chains.txt \
+	scripts/scan_shift_sim.sh scripts/scan_shift_sim.sv scripts/scan_shift_cells.v | libs
+	$(call run_stage,qcache,scan_shift,scripts/scan_shift_sim.sh qcache)
