@@ -47,7 +47,8 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=alarm", "+test=resets", "+test=errors", "+test=limits", "+test=reconfig",
+                 "+test=directed", "+test=review", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/qcache_model.sv",

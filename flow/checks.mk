@@ -9,3 +9,10 @@ build/qcache/reports/scan_shift.txt: build/qcache/6_final.v build/qcache/reports
 	build/qbank/views/qbank.v build/qbank/reports/scan_chains.txt \
 	scripts/scan_shift_sim.sh scripts/scan_shift_sim.sv scripts/scan_shift_cells.v | libs
 	$(call run_stage,qcache,scan_shift,scripts/scan_shift_sim.sh qcache)
+
+.PHONY: four-state
+
+# Check that no control output is unknown after reset, on the RTL or on the
+# netlists named in FOUR_STATE_NETLISTS
+four-state:
+	scripts/four_state_sim.sh $(FOUR_STATE_NETLISTS)

@@ -103,6 +103,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched by location after placement"
 
+# coverage
+[[coverage.exclude]]
+module = "ahb_slave"
+text = ["default: next = SLAVE_IDLE;"]
+reason = "after reset the state register takes only the five coded states, which the case lists, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "config_block"
+text = ["default: access_next = ACCESS_IDLE;"]
+reason = "after reset the access state register takes only the nine coded states, which the case lists, so no input reaches the default arm"
+
 # power
 [power]
 workload = "test=workload"

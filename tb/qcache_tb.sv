@@ -40,6 +40,7 @@ module qcache_tb;
   logic ahb_clk = 1'b0;
   logic core_rst_n = 1'b1;
   logic ahb_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   // mesh ports
   logic req_valid[2];
@@ -81,7 +82,7 @@ module qcache_tb;
     .ahb_clk(ahb_clk),
     .ahb_rst_n(ahb_rst_n),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in('0),
     .scan_out(scan_out),
     .req0_valid(req_valid[0]),
@@ -531,6 +532,70 @@ module qcache_tb;
         break;
       end
     end
+    ahb_lock = 1'b0;
+  endtask
+
+  // Back-to-back transfers, each address phase in the data phase of the one before
+  task automatic ahb_pipelined(input int count, input bit write[4], input logic [15:0] address[4],
+                               input logic [31:0] data[4], output int result[4], output logic [31:0] read_data[4]);
+    int accepted = 0;
+    int completed = 0;
+    int waited = 0;
+    bit first_error_cycle = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      result[i] = AHB_ABORTED;
+      read_data[i] = '0;
+    end
+    wait (!ahb_lock);
+    ahb_lock = 1'b1;
+
+    // first address phase
+    ahb_edge();
+    ahb_hsel <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address[0];
+    ahb_hwrite <= write[0];
+    ahb_hsize <= 3'd2;
+
+    // At each edge with ready high, the data phase in progress ends and the
+    // address phase in progress is taken.
+    while (completed < count) begin
+      ahb_edge();
+      if (ahb_rst_n !== 1'b1) break;
+      if (ahb_sampled_ready !== 1'b1) begin
+        if (ahb_sampled_resp === 1'b1) first_error_cycle = 1'b1;
+        if (++waited > AHB_TIMEOUT) begin
+          fail($sformatf("AHB back-to-back transfer %0d to %h held for %0d cycles", completed, address[completed],
+                         waited));
+          break;
+        end
+        continue;
+      end
+      waited = 0;
+      if (accepted > completed) begin
+        read_data[completed] = ahb_sampled_data;
+        if (ahb_sampled_resp === 1'b0) begin
+          result[completed] = AHB_OKAY;
+        end else begin
+          result[completed] = AHB_ERROR;
+          if (ahb_sampled_resp !== 1'b1) fail($sformatf("AHB response to %h is unknown", address[completed]));
+          else if (!first_error_cycle) fail($sformatf("AHB ERROR to %h without its first cycle", address[completed]));
+        end
+        first_error_cycle = 1'b0;
+        completed++;
+      end
+      if (accepted < count) begin
+        ahb_hwdata <= data[accepted];
+        accepted++;
+        if (accepted < count) begin
+          ahb_haddr <= address[accepted];
+          ahb_hwrite <= write[accepted];
+        end else begin
+          ahb_idle();
+        end
+      end
+    end
+    ahb_idle();
     ahb_lock = 1'b0;
   endtask
 
@@ -1380,6 +1445,98 @@ module qcache_tb;
     frozen[pq(2, 1)] = 1'b0;
     run_traffic(100);
     drain(2000, "pending configuration");
+
+    core_reset_in_back_to_back();
+    release_through_synchronizers();
+  endtask
+
+  // Core reset swept across two back-to-back ASID writes
+  task automatic core_reset_in_back_to_back();
+    bit write[4] = '{1'b1, 1'b1, 1'b0, 1'b0};
+    logic [15:0] address[4] = '{ASID_BASE + 16'(22 * 4), ASID_BASE + 16'(23 * 4), 16'd0, 16'd0};
+    logic [31:0] data[4];
+    int result[4];
+    logic [31:0] read_data[4];
+    for (int step = 0; step < 24; step += 2) begin
+      real offset = step % 4 == 2 ? 0.6 * core_period_ns : 0.0;
+      data = '{32'(16'h2200 + step), 32'(16'h2300 + step), 32'd0, 32'd0};
+      note($sformatf("core reset %0d cycles into back-to-back ASID writes", step));
+      fork
+        ahb_pipelined(2, write, address, data, result, read_data);
+        begin
+          @(posedge ahb_clk);
+          wait_cycles(step);
+          pulse_core_reset(offset);
+        end
+      join
+      for (int i = 0; i < 2; i++) begin
+        if (result[i] == AHB_ABORTED) fail($sformatf("back-to-back ASID write %0d lost its response", i));
+      end
+      wait_clear();
+
+      // The reset clears whatever the writes left.
+      ahb_check(ASID_BASE + 16'(22 * 4));
+      ahb_check(ASID_BASE + 16'(23 * 4));
+      setup_after_reset();
+    end
+  endtask
+
+  // Cycles from a core reset release to both request ports ready
+  task automatic core_release_cycles(bit bypass, output longint cycles);
+    test_mode = bypass;
+    pulse_core_reset(0.3 * core_period_ns);
+    wait_clear();
+    cycles = ready_rise_cycle - core_release_cycle;
+    test_mode = 1'b0;
+    setup_after_reset();
+  endtask
+
+  // AHB clock edges after an AHB reset release that still find ahb_hreadyout low
+  task automatic ahb_release_edges(bit bypass, output int edges);
+    wait (!ahb_lock);
+    test_mode = bypass;
+    @(posedge ahb_clk);
+    #(0.4);
+    ahb_rst_n = 1'b0;
+    #(reset_ns);
+    ahb_rst_n = 1'b1;
+    #0.01;
+    edges = 0;
+    while (ahb_hreadyout !== 1'b1 && edges < 10) begin
+      @(posedge ahb_clk);
+      #0.01;
+      edges++;
+    end
+    test_mode = 1'b0;
+  endtask
+
+  // In test mode each reset follows its pin. Otherwise its release passes a
+  // synchronizer of two flops, so it comes at least two edges later.
+  task automatic release_through_synchronizers();
+    longint functional_cycles;
+    longint bypassed_cycles;
+    int functional_edges;
+    int bypassed_edges;
+
+    note("core reset release with and without its synchronizer");
+    core_release_cycles(1'b0, functional_cycles);
+    core_release_cycles(1'b1, bypassed_cycles);
+    note($sformatf("request ports ready %0d cycles after release, %0d in test mode", functional_cycles,
+                   bypassed_cycles));
+    if (functional_cycles - bypassed_cycles < 2) begin
+      fail($sformatf("core reset release passes %0d synchronizer edges, expected at least 2",
+                     functional_cycles - bypassed_cycles));
+    end
+
+    note("AHB reset release with and without its synchronizer");
+    ahb_release_edges(1'b0, functional_edges);
+    ahb_release_edges(1'b1, bypassed_edges);
+    note($sformatf("ahb_hreadyout high %0d edges after release, %0d in test mode", functional_edges, bypassed_edges));
+    if (bypassed_edges != 0) fail("ahb_hreadyout does not follow ahb_rst_n in test mode");
+    if (functional_edges < 2) begin
+      fail($sformatf("AHB reset release passes %0d synchronizer edges, expected at least 2", functional_edges));
+    end
+    ahb_check(SENSOR_CONTROL);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1557,6 +1714,97 @@ module qcache_tb;
     void'(send(0, OP_DEQUEUE_NB, queue, 1));
     drain(100, "queue after errors");
     check_sensor_code();
+
+    ahb_back_to_back();
+    header_error_saturation();
+  endtask
+
+  // Check the results of a back-to-back sequence against the model
+  task automatic check_sequence(int count, bit write[4], logic [15:0] address[4], logic [31:0] data[4],
+                                int expect_result[4], int result[4], logic [31:0] read_data[4]);
+    for (int i = 0; i < count; i++) begin
+      if (result[i] != expect_result[i]) begin
+        fail($sformatf("back-to-back %s %0d to %h: %s, expected %s", write[i] ? "write" : "read", i, address[i],
+                       result_name(result[i]), result_name(expect_result[i])));
+      end else if (result[i] == AHB_OKAY && write[i]) begin
+        apply_write(address[i], data[i]);
+      end else if (result[i] == AHB_OKAY) begin
+        logic [31:0] want = address[i] < ASID_BASE ? model.read_handle(address[i][12:2])
+                          : address[i] < 16'h2200 ? {16'd0, model.asid[address[i][8:2]]} : model.sensor_control;
+        logic [31:0] mask = address[i] < ASID_BASE ? 32'hDFFF_FFFF : address[i] < 16'h2200 ? 32'hFFFF_FFFF
+                          : 32'h0001_03FF;
+        if ((read_data[i] & mask) !== (want & mask)) begin
+          fail($sformatf("back-to-back read of %h gives %h, expected %h", address[i], read_data[i] & mask, want & mask));
+        end
+      end
+    end
+  endtask
+
+  // AHB transfers with no idle cycle between them
+  task automatic ahb_back_to_back();
+    bit write[4];
+    logic [15:0] address[4];
+    logic [31:0] data[4];
+    int expect_result[4];
+    int result[4];
+    logic [31:0] read_data[4];
+
+    // A read right after a write sees the write.
+    note("back-to-back AHB transfers");
+    for (int round = 0; round < 4; round++) begin
+      logic [15:0] asid_address = ASID_BASE + 16'((30 + round) * 4);
+      logic [15:0] handle_address = HANDLE_BASE + 16'((900 + round) * 4);
+      write = '{1'b1, 1'b0, 1'b1, 1'b0};
+      address = '{asid_address, asid_address, handle_address, handle_address};
+      data = '{32'(16'h6100 + round), 32'd0, 32'h1C00_0000 | 32'(round * 16'h0111), 32'd0};
+      expect_result = '{AHB_OKAY, AHB_OKAY, AHB_OKAY, AHB_OKAY};
+      ahb_pipelined(4, write, address, data, result, read_data);
+      check_sequence(4, write, address, data, expect_result, result, read_data);
+    end
+
+    // an ERROR in the middle of a sequence ends only its own transfer
+    write = '{1'b1, 1'b1, 1'b0, 1'b0};
+    address = '{ASID_BASE + 16'(34 * 4), SENSOR_CODE, ASID_BASE + 16'(34 * 4), SENSOR_CONTROL};
+    data = '{32'h0000_7A7A, 32'hFFFF_FFFF, 32'd0, 32'd0};
+    expect_result = '{AHB_OKAY, AHB_ERROR, AHB_OKAY, AHB_OKAY};
+    ahb_pipelined(4, write, address, data, result, read_data);
+    check_sequence(4, write, address, data, expect_result, result, read_data);
+    for (int c = 30; c <= 34; c++) ahb_check(ASID_BASE + 16'(c * 4));
+  endtask
+
+  // Header errors on both ports in every cycle until the count saturates
+  task automatic header_error_saturation();
+    int sent = 0;
+    int reported = 0;
+    int total = 65536 + 40;
+    note($sformatf("%0d header parity errors", total));
+    ahb_write(HEADER_ERRORS, 32'd0);
+    while (sent < total) begin
+      @(posedge core_clk);
+      for (int p = 0; p < 2; p++) begin
+        while (send_queue[p].size() < 4 && sent < total) begin
+          request_t req;
+          req.opcode = OP_ENQUEUE;
+          req.handle = 11'(13 + p);
+          req.core = 7'(p * 8 + sent % 8);
+          req.tag = 13'(sent);
+          req.entry = '0;
+          req.parity = request_parity(req.opcode, req.handle, req.core, req.tag, req.entry) ^ 2'b10;
+          send_request(p, req);
+          sent++;
+        end
+      end
+      if (sent / 16384 != reported) begin
+        reported = sent / 16384;
+        note($sformatf("%0d sent", sent));
+      end
+    end
+    wait_sent(200, "header errors");
+    wait_cycles(30);
+    ahb_check(HEADER_ERRORS);
+    ahb_check(HEADER_ERROR_LOG);
+    ahb_write(HEADER_ERRORS, 32'd0);
+    ahb_check(HEADER_ERRORS);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1672,6 +1920,58 @@ module qcache_tb;
       drain(500, "first parks completed");
       wait_cycles(80);
     end
+
+    for (int bank = 0; bank < BANKS; bank++) pool_in_bank(bank);
+  endtask
+
+  // Walk both priority encoders of one bank's waiter pool over every node
+  task automatic pool_in_bank(int bank);
+    int long_list = pq(bank, 40);
+    int first = pq(bank, 41);
+    int second = pq(bank, 42);
+    map_handle(long_list, long_list, TENANT_A);
+    map_handle(first, first, TENANT_A);
+    map_handle(second, second, TENANT_A);
+
+    // These queues never hold an entry, so their rings may share one place.
+    configure_queue(long_list, 2, 1'b1, 1'b1, 10'h000);
+    configure_queue(first, 2, 1'b1, 1'b1, 10'h000);
+    configure_queue(second, 2, 1'b1, 1'b1, 10'h000);
+
+    // Each park takes the lowest free node, so a whole pool walks the low
+    // encoder over every node, and the nodes freed in the first round must
+    // all be found again in the second.
+    for (int round = 0; round < 2; round++) begin
+      note($sformatf("bank %0d: 255 parks, round %0d", bank, round));
+      park_many(round, long_list, 255);
+      void'(send(1 - round, OP_DEQUEUE, first, 12));
+      drain(100, "bank pool exhausted");
+      enqueue_many(1 - round, long_list, 255);
+      drain(3000, "bank pool completed");
+      wait_cycles(80);
+    end
+
+    // Leave only the first five nodes of the list free, then make two first
+    // parks. The second finds its spare with the high encoder, below a pool
+    // that is taken everywhere above, and writes its append into that spare.
+    note($sformatf("bank %0d: first parks below a taken pool", bank));
+    park_many(0, long_list, 255);
+    enqueue_many(1, long_list, 5);
+    drain(200, "five completed");
+    wait_cycles(80);
+    void'(send(0, OP_DEQUEUE, first, 4));
+    wait_cycles(20);
+    void'(send(1, OP_DEQUEUE, second, 12));
+    wait_cycles(20);
+    void'(send(1, OP_DEQUEUE, second, 13));
+    wait_sent(100, "first parks");
+    wait_cycles(30);
+    enqueue_many(0, second, 2);
+    enqueue_many(0, first, 1);
+    enqueue_many(1, long_list, 250);
+    drain(3000, "pool below a taken pool");
+    wait_cycles(80);
+    if (model.free_nodes[bank] != POOL_NODES) fail($sformatf("bench: bank %0d pool not back to full", bank));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1752,6 +2052,34 @@ module qcache_tb;
     enqueue_many(1, queue, 9);
     for (int i = 0; i < 9; i++) void'(send(1, OP_DEQUEUE_NB, queue, 12));
     drain(200, "new ring");
+
+    config_behind_full_input_queue();
+  endtask
+
+  // A configuration that must wait for room in its bank's input queue
+  // The alarm holds issue, so the enqueues fill the input queue of bank 1 and
+  // the configuration waits for a credit behind them. It still clears them.
+  task automatic config_behind_full_input_queue();
+    int queue = pq(1, 30);
+    logic [31:0] data;
+    map_handle(queue, queue, TENANT_A);
+    configure_queue(queue, 3, 1'b1);
+    for (int count = 3; count <= 6; count++) begin
+      note($sformatf("configuration behind %0d enqueues held by the alarm", count));
+      set_droop(900);
+      wait_cycles(10);
+      enqueue_many(count % 2, queue, count);
+      wait_sent(100, "held enqueues");
+      wait_cycles(20);
+      configure_queue(queue, 3, 1'b1, 1'b0, 10'(8 * count));
+      wait_cycles(40);
+      ahb_read(CONFIG_STATUS, data);
+      if (data[1:0] != 2'b01) fail($sformatf("CONFIG_STATUS reads %b behind held enqueues", data[1:0]));
+      set_droop(100);
+      wait_config();
+      void'(send(0, OP_DEQUEUE_NB, queue, 3));
+      drain(200, "configuration behind held enqueues");
+    end
   endtask
 
   //--------------------------------------------------------------------------
