@@ -36,8 +36,14 @@ build/qbank/stamps/route.md5: build/qbank/5_1_grt.odb $(QBANK_SDC) $(BACKEND_COM
 build/qbank/5_2_route.odb: build/qbank/stamps/route.md5
 	$(call run_stage,qbank,5_2_route,SDC=$(QBANK_SDC) STEP=detailed $(OPENROAD_ROUTE) flow/common/route.tcl)
 
+# Reroute the nets at the router's last markers
+build/qbank/stamps/route_fix.md5: build/qbank/5_2_route.odb flow/qbank/config.tcl flow/common/route_fix.tcl FORCE
+	$(stamp)
+build/qbank/5_3_fix.odb: build/qbank/stamps/route_fix.md5
+	$(call run_stage,qbank,5_3_fix,$(OPENROAD_ROUTE) flow/common/route_fix.tcl)
+
 # Fill, extraction and stream
-build/qbank/stamps/final.md5: build/qbank/5_2_route.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/finish.tcl FORCE
+build/qbank/stamps/final.md5: build/qbank/5_3_fix.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/finish.tcl FORCE
 	$(stamp)
 build/qbank/6_final.odb build/qbank/6_final.def build/qbank/6_final.v build/qbank/6_final.spef \
 	build/qbank/6_final.gds &: build/qbank/stamps/final.md5

@@ -47,6 +47,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 
+# Leave more room on M2 and M3
+# Most first-pass markers of the detailed router lay on M2 and M3, where the
+# pins are reached, and each pass took about 20 minutes. Fewer global routes
+# there leave the router room for pin access.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+
 if {$step == "global"} {
   # Route globally
   global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt

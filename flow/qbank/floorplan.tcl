@@ -66,11 +66,20 @@ set column_pitch 21.6
 set column_x [list $margin [expr {$margin + $column_pitch}] [expr {$margin + 2 * $column_pitch}]]
 set columns [list [lrange $ring_srams 0 1] [lrange $ring_srams 2 3] \
   [concat $state_srams $waiter_srams]]
+# Stacked SRAMs stand two rows apart, and no cell may use the gap. An SRAM's
+# lowest pins lie 48 nm above its edge, which broke M4 spacing to the
+# obstruction of an SRAM abutting from below.
+set sram_gap 0.54
 foreach x $column_x column $columns {
   set y $margin
   foreach inst $column {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
-    set y [expr {$y + [[$inst getMaster] getHeight] / double($dbu)}]
+    set master [$inst getMaster]
+    set y [expr {$y + [$master getHeight] / double($dbu)}]
+    if {$inst != [lindex $column end]} {
+      create_blockage -region [list $x $y [expr {$x + [$master getWidth] / double($dbu)}] [expr {$y + $sram_gap}]]
+    }
+    set y [expr {$y + $sram_gap}]
   }
 }
 set logic_x [expr {[lindex $column_x 2] + 8.36}]
@@ -83,7 +92,7 @@ set ring_width 16.72
 foreach x [lrange $column_x 0 1] {
   set channel_x0 [expr {$x + $ring_width}]
   set channel_x1 [expr {$x + $column_pitch}]
-  create_blockage -region [list $channel_x0 $margin $channel_x1 [expr {$margin + 84.0}]] -soft
+  create_blockage -region [list $channel_x0 $margin $channel_x1 [expr {$margin + 84.0 + $sram_gap}]] -soft
 }
 
 # Insert taps and end caps
