@@ -91,3 +91,4 @@ Records
    r05_r06_top_clock_tree
    bench_and_mutants
    target_scripts
+   hierarchy_checks

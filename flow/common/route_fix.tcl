@@ -26,8 +26,10 @@ proc marker_nets {report} {
 lassign [marker_nets $build/reports/route_drc.rpt] markers names
 puts "$design: $markers markers after detailed route, on [llength $names] nets"
 
+# One round only, because the router passes over the whole partition again,
+# about 15 minutes.
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+for {set round 1} {$markers > 0 && $round <= 1} {incr round} {
 
   # Unroute the nets at the markers
   set unrouted 0
