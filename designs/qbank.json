@@ -13,6 +13,7 @@
     "rtl/qbank/bank_state_update.sv",
     "rtl/qbank/bank_access_stage.sv",
     "rtl/qbank/bank_pipeline.sv",
+    "rtl/qbank/priority_encoder.sv",
     "rtl/qbank/waiter_allocator.sv",
     "rtl/qbank/response_buffer.sv",
     "rtl/qbank/qbank.sv"
