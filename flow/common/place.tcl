@@ -25,6 +25,31 @@ puts "$design: pins placed after [expr {[clock seconds] - $start}] s"
 global_placement -timing_driven -routability_driven -density $place_density
 puts "$design: global placement done after [expr {[clock seconds] - $start}] s"
 
+# Buffer the inputs that reach logic directly
+# Every port must meet a buffer. insert_buffer crashes without a name. Hold repair gives most inputs one later, but
+# a reset or a valid that fans out into gates would keep its long port net,
+# whose slew repair does not touch.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_ports [lmap pin [get_property [all_clocks] sources] {get_full_name $pin}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] != "INPUT" || [$net getSigType] in {POWER GROUND} ||
+      [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port_net \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  incr port_buffers
+}
+puts "$design: $port_buffers input ports buffered"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
