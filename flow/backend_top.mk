@@ -1,7 +1,11 @@
 # Top back end, from the placed top to sign-off
 
 QCACHE_BACKEND := $(QCACHE_CONFIG) flow/qcache/corners.tcl
-QCACHE_BANK_VIEWS := build/qbank/views/qbank.lef build/qbank/views/qbank_ss.lib build/qbank/views/qbank_ff.lib
+QCACHE_BANK_VIEWS := $(QBANK_VIEWS)/qbank.lef $(QBANK_VIEWS)/qbank_ss.lib $(QBANK_VIEWS)/qbank_ff.lib
+
+# Detailed routing of the top reached 19 GB at eight threads, so the top's
+# back end runs at six.
+OPENROAD_TOP := openroad -threads 6 -exit -no_init
 
 .PHONY: scan-qcache cts-qcache grt-qcache route-qcache final-qcache signoff-qcache flat-timing-qcache
 
@@ -15,26 +19,26 @@ final-qcache: build/qcache/6_final.odb build/qcache/6_final.gds
 build/qcache/stamps/scan.md5: build/qcache/4_place.odb $(QCACHE_CONFIG) flow/qcache/scan_stitch.tcl FORCE
 	$(stamp)
 build/qcache/5_scan.odb: build/qcache/stamps/scan.md5
-	$(call run_stage,qcache,5_scan,$(OPENROAD) flow/qcache/scan_stitch.tcl)
+	$(call run_stage,qcache,5_scan,$(OPENROAD_TOP) flow/qcache/scan_stitch.tcl)
 
 # Clock trees and repair
 build/qcache/stamps/cts.md5: build/qcache/5_scan.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \
 	flow/qcache/cts.tcl FORCE
 	$(stamp)
 build/qcache/5_cts.odb: build/qcache/stamps/cts.md5
-	$(call run_stage,qcache,5_cts,SDC=$(QCACHE_SDC) $(OPENROAD) flow/qcache/cts.tcl)
+	$(call run_stage,qcache,5_cts,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/qcache/cts.tcl)
 
 # Global route and repair
 build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/qcache/route.tcl FORCE
 	$(stamp)
 build/qcache/5_1_grt.odb: build/qcache/stamps/grt.md5
-	$(call run_stage,qcache,5_1_grt,SDC=$(QCACHE_SDC) STEP=global $(OPENROAD) flow/qcache/route.tcl)
+	$(call run_stage,qcache,5_1_grt,SDC=$(QCACHE_SDC) STEP=global $(OPENROAD_TOP) flow/qcache/route.tcl)
 
 # Detailed route
 build/qcache/stamps/route.md5: build/qcache/5_1_grt.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/qcache/route.tcl FORCE
 	$(stamp)
 build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
-	$(call run_stage,qcache,5_2_route,SDC=$(QCACHE_SDC) STEP=detailed $(OPENROAD) flow/qcache/route.tcl)
+	$(call run_stage,qcache,5_2_route,SDC=$(QCACHE_SDC) STEP=detailed $(OPENROAD_TOP) flow/qcache/route.tcl)
 
 # Fill, extraction and stream with the banks merged
 build/qcache/stamps/final.md5: build/qcache/5_2_route.odb build/qbank/6_final.gds $(QCACHE_SDC) $(QCACHE_BACKEND) \
@@ -42,7 +46,7 @@ build/qcache/stamps/final.md5: build/qcache/5_2_route.odb build/qbank/6_final.gd
 	$(stamp)
 build/qcache/6_final.odb build/qcache/6_final.def build/qcache/6_final.v build/qcache/6_final.gds &: \
 	build/qcache/stamps/final.md5
-	$(call run_stage,qcache,6_final,SDC=$(QCACHE_SDC) $(OPENROAD) flow/qcache/finish.tcl)
+	$(call run_stage,qcache,6_final,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/qcache/finish.tcl)
 
 # Sign-off
 signoff-qcache: build/qcache/6_final.odb build/qcache/6_final.gds build/qcache/1_synth.v

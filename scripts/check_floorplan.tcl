@@ -140,8 +140,13 @@ set expected_top [dict get $top_layers $level]
 set top_level [[[ord::get_db_tech] findLayer $expected_top] getRoutingLevel]
 set flow_top [expr {[info exists top_routing_layer] ? $top_routing_layer : "unset"}]
 check top_layer [expr {$flow_top == $expected_top}] "the flow routes to $flow_top, target $expected_top"
+
+# Supply ports take the bumps on the top metal, so only signal ports count.
 set high_pins {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
@@ -150,8 +155,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set high_pins [lsort -unique $high_pins]
 check pin_layers [expr {[llength $high_pins] == 0}] \
-  "[llength $high_pins] ports have shapes above $expected_top [lrange $high_pins 0 4]"
+  "[llength $high_pins] signal ports have shapes above $expected_top [lrange $high_pins 0 4]"
 
 # Find the macros
 set srams {}

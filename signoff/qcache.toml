@@ -119,3 +119,68 @@ reason = "after reset the access state register takes only the nine coded states
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# Bumps
+# C4 bumps stand on a 50 um grid in rows, each a 16 um pad over one M9
+# strap, taken as three feed points 6 um apart along it. VDD and VSS bumps
+# alternate by row. The bump over the sensor belongs to VDD_SNS, so the VDD
+# and VSS bumps that would land on the cut straps there are left out.
+sources.VDD = [
+  ["M9", 5.080, 19.000], ["M9", 5.080, 25.000], ["M9", 5.080, 31.000], ["M9", 5.080, 69.000],
+  ["M9", 5.080, 75.000], ["M9", 5.080, 81.000], ["M9", 5.080, 119.000], ["M9", 5.080, 125.000],
+  ["M9", 5.080, 131.000], ["M9", 5.080, 169.000], ["M9", 5.080, 175.000], ["M9", 5.080, 181.000],
+  ["M9", 5.080, 219.000], ["M9", 5.080, 225.000], ["M9", 5.080, 231.000], ["M9", 48.280, 19.000],
+  ["M9", 48.280, 25.000], ["M9", 48.280, 31.000], ["M9", 48.280, 69.000], ["M9", 48.280, 75.000],
+  ["M9", 48.280, 81.000], ["M9", 48.280, 119.000], ["M9", 48.280, 125.000], ["M9", 48.280, 131.000],
+  ["M9", 48.280, 169.000], ["M9", 48.280, 175.000], ["M9", 48.280, 181.000], ["M9", 48.280, 219.000],
+  ["M9", 48.280, 225.000], ["M9", 48.280, 231.000], ["M9", 91.480, 19.000], ["M9", 91.480, 25.000],
+  ["M9", 91.480, 31.000], ["M9", 91.480, 69.000], ["M9", 91.480, 75.000], ["M9", 91.480, 81.000],
+  ["M9", 91.480, 119.000], ["M9", 91.480, 125.000], ["M9", 91.480, 131.000], ["M9", 91.480, 169.000],
+  ["M9", 91.480, 175.000], ["M9", 91.480, 181.000], ["M9", 91.480, 219.000], ["M9", 91.480, 225.000],
+  ["M9", 91.480, 231.000], ["M9", 134.680, 19.000], ["M9", 134.680, 25.000], ["M9", 134.680, 31.000],
+  ["M9", 134.680, 69.000], ["M9", 134.680, 75.000], ["M9", 134.680, 81.000], ["M9", 134.680, 119.000],
+  ["M9", 134.680, 125.000], ["M9", 134.680, 131.000], ["M9", 134.680, 169.000], ["M9", 134.680, 175.000],
+  ["M9", 134.680, 181.000], ["M9", 134.680, 219.000], ["M9", 134.680, 225.000], ["M9", 134.680, 231.000],
+  ["M9", 177.880, 19.000], ["M9", 177.880, 25.000], ["M9", 177.880, 31.000], ["M9", 177.880, 69.000],
+  ["M9", 177.880, 75.000], ["M9", 177.880, 81.000], ["M9", 177.880, 169.000], ["M9", 177.880, 175.000],
+  ["M9", 177.880, 181.000], ["M9", 177.880, 219.000], ["M9", 177.880, 225.000], ["M9", 177.880, 231.000],
+  ["M9", 221.080, 19.000], ["M9", 221.080, 25.000], ["M9", 221.080, 31.000], ["M9", 221.080, 69.000],
+  ["M9", 221.080, 75.000], ["M9", 221.080, 81.000], ["M9", 221.080, 119.000], ["M9", 221.080, 125.000],
+  ["M9", 221.080, 131.000], ["M9", 221.080, 169.000], ["M9", 221.080, 175.000], ["M9", 221.080, 181.000],
+  ["M9", 221.080, 219.000], ["M9", 221.080, 225.000], ["M9", 221.080, 231.000], ["M9", 264.280, 19.000],
+  ["M9", 264.280, 25.000], ["M9", 264.280, 31.000], ["M9", 264.280, 69.000], ["M9", 264.280, 75.000],
+  ["M9", 264.280, 81.000], ["M9", 264.280, 119.000], ["M9", 264.280, 125.000], ["M9", 264.280, 131.000],
+  ["M9", 264.280, 169.000], ["M9", 264.280, 175.000], ["M9", 264.280, 181.000], ["M9", 264.280, 219.000],
+  ["M9", 264.280, 225.000], ["M9", 264.280, 231.000], ["M9", 307.480, 19.000], ["M9", 307.480, 25.000],
+  ["M9", 307.480, 31.000], ["M9", 307.480, 69.000], ["M9", 307.480, 75.000], ["M9", 307.480, 81.000],
+  ["M9", 307.480, 119.000], ["M9", 307.480, 125.000], ["M9", 307.480, 131.000], ["M9", 307.480, 169.000],
+  ["M9", 307.480, 175.000], ["M9", 307.480, 181.000], ["M9", 307.480, 219.000], ["M9", 307.480, 225.000],
+  ["M9", 307.480, 231.000]
+]
+sources.VSS = [
+  ["M9", 29.880, 44.000], ["M9", 29.880, 50.000], ["M9", 29.880, 56.000], ["M9", 29.880, 94.000],
+  ["M9", 29.880, 100.000], ["M9", 29.880, 106.000], ["M9", 29.880, 144.000], ["M9", 29.880, 150.000],
+  ["M9", 29.880, 156.000], ["M9", 29.880, 194.000], ["M9", 29.880, 200.000], ["M9", 29.880, 206.000],
+  ["M9", 73.080, 44.000], ["M9", 73.080, 50.000], ["M9", 73.080, 56.000], ["M9", 73.080, 94.000],
+  ["M9", 73.080, 100.000], ["M9", 73.080, 106.000], ["M9", 73.080, 144.000], ["M9", 73.080, 150.000],
+  ["M9", 73.080, 156.000], ["M9", 73.080, 194.000], ["M9", 73.080, 200.000], ["M9", 73.080, 206.000],
+  ["M9", 116.280, 44.000], ["M9", 116.280, 50.000], ["M9", 116.280, 56.000], ["M9", 116.280, 94.000],
+  ["M9", 116.280, 100.000], ["M9", 116.280, 106.000], ["M9", 116.280, 144.000], ["M9", 116.280, 150.000],
+  ["M9", 116.280, 156.000], ["M9", 116.280, 194.000], ["M9", 116.280, 200.000], ["M9", 116.280, 206.000],
+  ["M9", 159.480, 44.000], ["M9", 159.480, 50.000], ["M9", 159.480, 56.000], ["M9", 159.480, 144.000],
+  ["M9", 159.480, 150.000], ["M9", 159.480, 156.000], ["M9", 159.480, 194.000], ["M9", 159.480, 200.000],
+  ["M9", 159.480, 206.000], ["M9", 202.680, 44.000], ["M9", 202.680, 50.000], ["M9", 202.680, 56.000],
+  ["M9", 202.680, 94.000], ["M9", 202.680, 100.000], ["M9", 202.680, 106.000], ["M9", 202.680, 144.000],
+  ["M9", 202.680, 150.000], ["M9", 202.680, 156.000], ["M9", 202.680, 194.000], ["M9", 202.680, 200.000],
+  ["M9", 202.680, 206.000], ["M9", 245.880, 44.000], ["M9", 245.880, 50.000], ["M9", 245.880, 56.000],
+  ["M9", 245.880, 94.000], ["M9", 245.880, 100.000], ["M9", 245.880, 106.000], ["M9", 245.880, 144.000],
+  ["M9", 245.880, 150.000], ["M9", 245.880, 156.000], ["M9", 245.880, 194.000], ["M9", 245.880, 200.000],
+  ["M9", 245.880, 206.000], ["M9", 289.080, 44.000], ["M9", 289.080, 50.000], ["M9", 289.080, 56.000],
+  ["M9", 289.080, 94.000], ["M9", 289.080, 100.000], ["M9", 289.080, 106.000], ["M9", 289.080, 144.000],
+  ["M9", 289.080, 150.000], ["M9", 289.080, 156.000], ["M9", 289.080, 194.000], ["M9", 289.080, 200.000],
+  ["M9", 289.080, 206.000]
+]
+sources.VDD_SNS = [
+  ["M9", 154.172, 117.120], ["M9", 154.172, 123.120], ["M9", 154.172, 129.120], ["M9", 162.172, 117.120],
+  ["M9", 162.172, 123.120], ["M9", 162.172, 129.120], ["M9", 170.172, 117.120], ["M9", 170.172, 123.120],
+  ["M9", 170.172, 129.120]
+]

@@ -26,5 +26,13 @@ set bank_channel 10.8
 set table_channel 8.0
 
 # Placement
-set place_density 0.60
+# At 60% the trees and repair took the densest 10 um bins of the top's logic
+# to 76%. At 50% the logic spreads over more of the spine and those bins stay
+# under 70% after the tree.
+set place_density 0.50
 set top_routing_layer M7
+
+# Clock tree and routing
+# Flat timing reads hold inside a level 4 to 6 ps worse than the level alone,
+# so hold repair after the tree and at global route leaves 8 ps.
+set hold_margin 8

@@ -195,6 +195,17 @@ proc bank_lateness {bank_pins insertion} {
   return [expr {$total / [llength $bank_pins] + $insertion - [mean_clock_arrival core_clk SS]}]
 }
 set insertion [bank_insertion $bank_views/qbank_ss.lib]
+
+# Refuse a fast view that carries the slow insertion
+# A view written with both corners loaded gets the slow clock tree at the
+# fast corner too, which hides nothing at setup but asks for over 100 ps of
+# false hold at every bank input.
+set fast_insertion [bank_insertion $bank_views/qbank_ff.lib]
+if {$fast_insertion >= $insertion} {
+  error [format "%s: the bank's fast view has %.1f ps of insertion, not less than the slow view's %.1f ps" \
+    $design $fast_insertion $insertion]
+}
+puts [format "%s: bank insertion %.1f ps at SS and %.1f ps at FF" $design $insertion $fast_insertion]
 set lateness [bank_lateness $bank_pins $insertion]
 puts [format "%s: bank insertion %.1f ps, banks %.1f ps after the register tree" $design $insertion $lateness]
 
@@ -256,14 +267,52 @@ repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 50
 puts "$design: setup repair done after [expr {[clock seconds] - $start}] s"
 
 # Repair hold at the fast corner
-# The HB delay cells are freed for hold. The margin leaves room for routing
-# and for the fast corner of the flat run across both levels.
+# The HB delay cells are freed for hold.
 unset_case_analysis [get_ports scan_en]
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 30
 set_dont_use {HB*xp67_ASAP7*}
 set_case_analysis 0 [get_ports scan_en]
 puts "$design: hold repair done after [expr {[clock seconds] - $start}] s"
+
+# Repair setup again, keeping the hold buffers
+# Hold repair put delay cells on nets that the AHB read multiplexer shares
+# with short register paths, which cost that path over 100 ps. Setup repair
+# then resizes them, and a last hold pass mends what that undoes.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 50 -skip_buffer_removal
+unset_case_analysis [get_ports scan_en]
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 30
+set_dont_use {HB*xp67_ASAP7*}
+set_case_analysis 0 [get_ports scan_en]
+puts "$design: setup and hold repaired again after [expr {[clock seconds] - $start}] s"
+
+# Count the hold buffers by what they feed
+# A buffer counts toward the first load at the end of its chain.
+proc chain_load {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match hold* [$load getName]]} {
+      return [chain_load $load]
+    }
+    set master [$load getMaster]
+    if {[$master isBlock]} {
+      return [$master getName]
+    }
+    return [expr {[[$iterm getMTerm] getName] == "SI" ? "scan input" : "other"}]
+  }
+  return "other"
+}
+set hold_loads [dict create]
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict incr hold_loads [chain_load $inst]
+  }
+}
+puts "$design: hold buffers by load: $hold_loads"
 
 # Legalize
 detailed_placement

@@ -27,11 +27,19 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 # M1 serves pin access only. The top routes up to M7 over the banks, which
 # keep M1 to M6. Clock nets stay on M4 and above, near the M5 estimate.
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+
+# Reserve the lower layers for pin access
+# The densest bins of the top's logic reach 60 to 70%, where M2 and M3 reach
+# the cells' pins, while global route fills under a fifth of any layer. The
+# larger cuts on M2 and M3 lift the long wires, so detailed routing has room
+# to reach the pins.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-$top_routing_layer 0.25
 
 if {$step == "global"} {
   # Route globally
-  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
   puts "$design: global route done after [expr {[clock seconds] - $start}] s"
 
   # Repair slew and capacitance on routed estimates
@@ -48,7 +56,15 @@ if {$step == "global"} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 50
   unset_case_analysis [get_ports scan_en]
   unset_dont_use {HB*xp67_ASAP7*}
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 30
+  set_dont_use {HB*xp67_ASAP7*}
+  set_case_analysis 0 [get_ports scan_en]
+
+  # Repair setup again, keeping the hold buffers, as after the tree
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 50 -skip_buffer_removal
+  unset_case_analysis [get_ports scan_en]
+  unset_dont_use {HB*xp67_ASAP7*}
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 30
   set_dont_use {HB*xp67_ASAP7*}
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
@@ -63,9 +79,10 @@ if {$step == "global"} {
   set report $build/reports/grt_timing.txt
   report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
   report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 >> $report
-  set summary [format "%s at global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps TNS %.1f ps at FF, %d s" \
+  set hold_buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]]
+  set summary [format "%s at global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps TNS %.1f ps at FF, %d hold buffers, %d s" \
     $design [sta::worst_slack -scene SS -max] [sta::total_negative_slack -scene SS -max] \
-    [sta::worst_slack -scene FF -min] [sta::total_negative_slack -scene FF -min] [expr {[clock seconds] - $start}]]
+    [sta::worst_slack -scene FF -min] [sta::total_negative_slack -scene FF -min] $hold_buffers [expr {[clock seconds] - $start}]]
   set channel [open $build/reports/grt_summary.txt w]
   puts $channel $summary
   close $channel
@@ -75,7 +92,8 @@ if {$step == "global"} {
   puts "$design: wrote $build/5_1_grt.odb"
 } else {
   # Route in detail
-  # The layers are those of set_routing_layers above.
+  # The layers are those of set_routing_layers above. This OpenROAD refuses
+  # the layer options of detailed_route (DRT-0509).
   detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
   puts "$design: detailed route done after [expr {[clock seconds] - $start}] s"
 

@@ -84,24 +84,87 @@ dict for {name clock} $domain {
 }
 puts "$design: [llength $first_stages] synchronizer first stages kept off chain ends"
 
-# Order one band as a loop from the south edge
-# The band's west half runs north and its east half returns south, so both
-# ends of the chain lie near the scan pins under the spine.
-proc band_order {members} {
-  set by_x [lsort -integer -index 1 [lmap inst $members {list $inst {*}[$inst getLocation]}]]
-  set half [expr {[llength $by_x] / 2}]
-  set north [lsort -integer -increasing -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
-  set order [lmap entry [concat $north $south] {lindex $entry 0}]
-  while {[[lindex $order end] getName] in $::first_stages} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+# Group the flops by clock net
+# Flops behind one clock gate share a subtree after the tree is built, so a
+# chain that takes one group at a time sees little skew between neighbours.
+# Chains cut by location alone cross between gated subtrees at most hops,
+# and every such hop needs hold buffers.
+set groups [dict create core_clk {} ahb_clk {}]
+foreach inst [concat [dict get $flops core_clk] [dict get $flops ahb_clk]] {
+  set net [[[$inst findITerm CLK] getNet] getName]
+  dict update groups [dict get $domain [$inst getName]] clock_groups {
+    dict lappend clock_groups $net $inst
+  }
+}
+dict for {clock clock_groups} $groups {
+  puts "$design: $clock scan flops in [dict size $clock_groups] clock groups"
+}
+
+# Walk to the nearest remaining item
+# Items are lists of a value and its x and y.
+proc nearest_walk {items x y} {
+  set order {}
+  while {[llength $items] > 0} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $items {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set item [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order [lindex $item 0]
+    lassign [lrange $item 1 2] x y
   }
   return $order
 }
 
-# Split the core_clk flops into bands by x
-# Chain 15 holds the ahb_clk flops, and chains 0 to 14 take equal bands of
-# the core_clk flops, west to east in the order of their scan_in pins.
+# Order a clock's flops group by group from a scan port
+# The groups are taken by nearest centre, and the flops of each group by
+# nearest neighbour from the end of the group before.
+proc group_walk {clock_groups port} {
+  set box [[[ord::get_db_block] findBTerm $port] getBBox]
+  set x [$box xMin]
+  set y [$box yMax]
+  set centres {}
+  dict for {net members} $clock_groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [$inst getLocation] inst_x inst_y
+      incr sum_x $inst_x
+      incr sum_y $inst_y
+    }
+    lappend centres [list $net [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  set order {}
+  foreach net [nearest_walk $centres $x $y] {
+    set walk [nearest_walk [lmap inst [dict get $clock_groups $net] {list $inst {*}[$inst getLocation]}] $x $y]
+    lappend order {*}$walk
+    lassign [[lindex $walk end] getLocation] x y
+  }
+  return $order
+}
+
+# Keep a synchronizer's first stage off the chain's end
+# The last flop that is no first stage moves to the end.
+proc keep_off_end {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[[lindex $order $index] getName] ni $::first_stages} {
+      return [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    }
+  }
+  error "every flop of a chain is a synchronizer's first stage"
+}
+
+# Cut the core_clk walk into chains
+# Chain 15 holds the ahb_clk flops, and chains 0 to 14 take equal pieces of
+# the core_clk walk, which starts at the westmost of their scan_in pins.
 set ahb_chain 15
 set core_chains {}
 for {set chain 0} {$chain < $ahb_chain} {incr chain} {
@@ -112,25 +175,26 @@ proc pin_x {name} {
   return [$box xMin]
 }
 set core_chains [lsort -command {apply {{a b} {expr {[pin_x scan_in\[$a\]] - [pin_x scan_in\[$b\]]}}}} $core_chains]
-set core_flops [lsort -integer -index 1 [lmap inst [dict get $flops core_clk] {list $inst {*}[$inst getLocation]}]]
-set band_length [expr {int(ceil([llength $core_flops] / double([llength $core_chains])))}]
+set core_walk [group_walk [dict get $groups core_clk] scan_in\[[lindex $core_chains 0]\]]
+set piece_length [expr {int(ceil([llength $core_walk] / double([llength $core_chains])))}]
 set chains [dict create]
-set band 0
+set piece 0
 foreach chain $core_chains {
-  set members [lmap entry [lrange $core_flops [expr {$band * $band_length}] [expr {($band + 1) * $band_length - 1}]] {lindex $entry 0}]
-  dict set chains $chain [band_order $members]
-  incr band
+  set members [lrange $core_walk [expr {$piece * $piece_length}] [expr {($piece + 1) * $piece_length - 1}]]
+  dict set chains $chain [keep_off_end $members]
+  incr piece
 }
-dict set chains $ahb_chain [band_order [dict get $flops ahb_clk]]
+dict set chains $ahb_chain [keep_off_end [group_walk [dict get $groups ahb_clk] scan_in\[$ahb_chain\]]]
 dict for {chain members} $chains {
   if {[llength $members] > 600} {
     error "$design: chain $chain has [llength $members] flops, over 600"
   }
 }
 
-# Move each scan_out pin to the slot below its chain's end
-# The pins were placed before the chains existed, so the core chains'
-# scan_out pins are dealt out again west to east in band order.
+# Deal the core scan pins out again by chain ends
+# The pins were placed before the chains existed. Each core chain takes the
+# scan_in slot nearest its first flop and the scan_out slot nearest its last,
+# both dealt west to east, which keeps the port wires short.
 proc pin_shapes {name} {
   set shapes {}
   foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] {
@@ -140,10 +204,8 @@ proc pin_shapes {name} {
   }
   return $shapes
 }
-set slots [lsort -command {apply {{a b} {expr {[lindex $a 0 1] - [lindex $b 0 1]}}}} \
-  [lmap chain $core_chains {pin_shapes scan_out\[$chain\]}]]
-foreach chain $core_chains shapes $slots {
-  set bterm [$block findBTerm scan_out\[$chain\]]
+proc move_pin {name shapes} {
+  set bterm [[ord::get_db_block] findBTerm $name]
   foreach bpin [$bterm getBPins] {
     odb::dbBPin_destroy $bpin
   }
@@ -153,6 +215,18 @@ foreach chain $core_chains shapes $slots {
     odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
   }
   $bpin setPlacementStatus PLACED
+}
+proc chains_by_x {chains core_chains end} {
+  return [lsort -command [list apply {{chains end a b} {
+    expr {[lindex [[lindex [dict get $chains $a] $end] getLocation] 0] - [lindex [[lindex [dict get $chains $b] $end] getLocation] 0]}
+  }} $chains $end] $core_chains]
+}
+foreach {port end} {scan_in 0 scan_out end} {
+  set slots [lsort -command {apply {{a b} {expr {[lindex $a 0 1] - [lindex $b 0 1]}}}} \
+    [lmap chain $core_chains {pin_shapes $port\[$chain\]}]]
+  foreach chain [chains_by_x $chains $core_chains $end] shapes $slots {
+    move_pin $port\[$chain\] $shapes
+  }
 }
 
 # Stitch each chain
