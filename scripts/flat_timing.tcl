@@ -55,13 +55,23 @@ foreach file [concat [dict get $libraries SS] [dict get $libraries FF] \
   }
 }
 
-# Read Liberty for the slow and fast corners
-# The banks are read as netlists, so only their SRAMs come from Liberty.
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach library [dict get $libraries $corner] {
-    read_liberty -corner $corner $library
+# Check that each SPEF names its own level
+# A SPEF of the wrong level only warns net by net, and the annotation report
+# then runs for longer than the rest of the check.
+foreach {file design} [list $top_spef qcache $bank_spef qbank] {
+  set channel [open $file]
+  set header [read $channel 400]
+  close $channel
+  if {![regexp {\*DESIGN\s+"([^"]*)"} $header -> name] || $name != $design} {
+    fail "$file is not a SPEF of $design"
   }
+}
+
+# Read Liberty for the slow and fast corners
+# The banks are read as netlists, so only their SRAMs come from Liberty. The
+# SRAMs have one typical view, so each file is read once and serves both scenes.
+foreach library [lsort -unique [concat [dict get $libraries SS] [dict get $libraries FF]]] {
+  read_liberty $library
 }
 puts "flat timing: libraries read"
 
@@ -77,137 +87,44 @@ if {[llength $banks] != 4} {
 }
 puts "flat timing: linked qcache with banks $banks"
 
-# Merge the top's and the banks' parasitics into one file
-# This OpenSTA keeps one parasitics set a corner, and each read_spef, with or
-# without -path, replaces the last one. Each bank's nets are therefore written
-# into a copy of the top's SPEF under the bank's instance path, with its name
-# map indices moved past the top's, and the merged file is read once.
-proc spef_sections {file} {
-  set header {}
-  set names {}
-  set body {}
-  set section header
-  set channel [open $file]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\*(NAME_MAP|PORTS|POWER_NETS|GROUND_NETS|D_NET|R_NET)} $line -> keyword]} {
-      set section [expr {$keyword == "NAME_MAP" ? "names" : "body"}]
-      if {$keyword == "NAME_MAP"} {
-        continue
-      }
-    }
-    lappend $section $line
-  }
-  close $channel
-  return [list $header $names $body]
-}
-proc spef_units {header} {
-  return [lsearch -all -inline -regexp $header {^\*(T|C|R|L)_UNIT}]
-}
-proc bank_node {token prefix offset map ports} {
-  if {[regexp {^\*(\d+)(:.*)?$} $token -> index suffix]} {
-    if {$suffix == "" && [dict get $map $index] in $ports} {
-      return "$prefix:[dict get $map $index]"
-    }
-    return "*[expr {$index + $offset}]$suffix"
-  }
-  if {[string first : $token] < 0} {
-    return "$prefix:$token"
-  }
-  return "$prefix/$token"
-}
-proc merge_spef {top_file bank_file banks merged} {
-  lassign [spef_sections $top_file] top_header top_names top_body
-  lassign [spef_sections $bank_file] bank_header bank_names bank_body
-  if {[spef_units $top_header] != [spef_units $bank_header]} {
-    fail "$top_file and $bank_file have different units"
-  }
-  set offset 0
-  foreach line $top_names {
-    if {[regexp {^\*(\d+)\s} $line -> index] && $index >= $offset} {
-      set offset [expr {$index + 1}]
-    }
-  }
-  set map {}
-  foreach line $bank_names {
-    if {[regexp {^\*(\d+)\s+(\S+)} $line -> index name]} {
-      dict set map $index $name
-    }
-  }
-  set ports {}
-  set in_ports 0
-  foreach line $bank_body {
-    if {[string match {\*PORTS*} $line]} {
-      set in_ports 1
-    } elseif {[string match {\*D_NET*} $line] || [string match {\*R_NET*} $line]} {
-      break
-    } elseif {$in_ports && [regexp {^(\S+)\s+[IOB]} $line -> port]} {
-      if {[regexp {^\*(\d+)$} $port -> index]} {
-        set port [dict get $map $index]
-      }
-      lappend ports $port
-    }
-  }
+# Read the top's constraints with the tree built
+set ::clock_tree_built 1
+set_mode $mode
+read_sdc $sdc
 
-  set channel [open $merged w]
-  puts $channel [join $top_header \n]
-  if {[llength $top_names] + [dict size $map] > 0} {
-    puts $channel "*NAME_MAP"
-  }
-  foreach line $top_names {
-    puts $channel $line
-  }
-  set bank_offsets {}
-  foreach bank $banks {
-    dict set bank_offsets $bank $offset
-    dict for {index name} $map {
-      puts $channel "*[expr {$index + $offset}] $bank/$name"
-    }
-    set offset [expr {$offset + [tcl::mathfunc::max 0 {*}[dict keys $map]] + 1}]
-  }
-  puts $channel [join $top_body \n]
-  foreach bank $banks {
-    set bank_offset [dict get $bank_offsets $bank]
-    set in_net 0
-    foreach line $bank_body {
-      set fields [regexp -all -inline {\S+} $line]
-      set first [lindex $fields 0]
-      if {[string match {\*D_NET} $first] || [string match {\*R_NET} $first]} {
-        set in_net 1
-        set net [lindex $fields 1]
-        if {[regexp {^\*(\d+)$} $net -> index]} {
-          set net "*[expr {$index + $bank_offset}]"
-        } else {
-          set net "$bank/$net"
-        }
-        puts $channel [join [lreplace $fields 1 1 $net] " "]
-      } elseif {!$in_net} {
-        continue
-      } elseif {$first == "*P"} {
-        puts $channel [join [concat *I [bank_node [lindex $fields 1] $bank $bank_offset $map $ports] [lrange $fields 2 end]] " "]
-      } elseif {$first in {*I *N}} {
-        puts $channel [join [lreplace $fields 1 1 [bank_node [lindex $fields 1] $bank $bank_offset $map $ports]] " "]
-      } elseif {[regexp {^\d+$} $first] && [llength $fields] >= 3} {
-        set nodes [lmap token [lrange $fields 1 end-1] {bank_node $token $bank $bank_offset $map $ports}]
-        puts $channel [join [concat $first $nodes [lindex $fields end]] " "]
-      } else {
-        puts $channel $line
-      }
-    }
-  }
-  close $channel
+# The banks' SRAMs have a typical view only, so they are derated by 10% as
+# in the bank's own constraints.
+foreach master [lrange $sram_masters 1 end] {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$master]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$master]
 }
-set merged_spef $root/build/qcache/flat_timing/qcache_flat.spef
-file mkdir [file dirname $merged_spef]
-puts "flat timing: merging $top_spef and $bank_spef for [llength $banks] banks"
-merge_spef $top_spef $bank_spef $banks $merged_spef
+
+# Read both levels' parasitics into one set a corner
+# Files read under one -name add up, while a read without it replaces the
+# corner's set. A bank's port net is added to the network of the top net
+# outside its pin, so the top's file must come first.
+set seconds {}
 foreach corner {SS FF} {
-  read_spef -corner $corner $merged_spef
+  set start [clock milliseconds]
+  read_spef -name $corner $top_spef
+  foreach bank $banks {
+    read_spef -name $corner -path $bank $bank_spef
+  }
+  dict set seconds $corner [expr {([clock milliseconds] - $start) / 1000.0}]
+  puts [format "flat timing: parasitics for %s read in %.0f s" $corner [dict get $seconds $corner]]
+}
+
+# Bind the libraries and parasitics of each corner
+foreach corner {SS FF} {
+  define_scene $corner -mode $mode -liberty [dict get $libraries $corner] -spef $corner
 }
 
 # Check that every driven net has its parasitics
 # A SPEF of another design or an older netlist leaves nets without them,
 # which read_spef only warns about. Outputs that drive no net, such as unused
-# SRAM data bits, are the only drivers allowed to stay unannotated.
+# SRAM data bits, are the only drivers allowed to stay unannotated. The report
+# looks up a driver missing from the named set in the command scene instead,
+# so that scene is set to the corner checked.
 proc has_loads {name} {
   set pin [get_pins -quiet $name]
   if {$pin != ""} {
@@ -220,6 +137,7 @@ proc has_loads {name} {
   return [expr {$net != "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1}]
 }
 foreach corner {SS FF} {
+  sta::set_cmd_scene [sta::find_scene $corner]
   sta::redirect_string_begin
   report_parasitic_annotation -name $corner -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -228,26 +146,19 @@ foreach corner {SS FF} {
     puts $annotation
     fail "parasitic annotation report at $corner does not parse"
   }
-  set missing [lmap name [concat [split [string trim $unannotated_list] "\n"] [split [string trim $partial_list] "\n"]] {
-    set name [string trim $name]
-    if {$name == "" || ![has_loads $name]} continue
-    set name
-  }]
-  puts "flat timing: parasitics at $corner, $unannotated drivers unannotated, $partial partially, [llength $missing] of them with loads"
-  if {[llength $missing] > 0} {
-    fail "[llength $missing] driven nets without parasitics at $corner, first [lindex $missing 0]"
+  puts "flat timing: parasitics at $corner, $unannotated drivers unannotated, $partial partially"
+  if {$partial > 0} {
+    fail "$partial drivers with parasitics missing toward some loads at $corner"
   }
-}
 
-# Read the top's constraints with the tree built
-set ::clock_tree_built 1
-read_sdc $sdc
-
-# The banks' SRAMs have a typical view only, so they are derated by 10% as
-# in the bank's own constraints.
-foreach master [lrange $sram_masters 1 end] {
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$master]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$master]
+  # Stop at the first driven net, because a wrong SPEF leaves tens of thousands.
+  foreach name [split [string trim $unannotated_list] "\n"] {
+    set name [string trim $name]
+    if {$name != "" && [has_loads $name]} {
+      fail "driven net without parasitics at $corner at $name"
+    }
+  }
+  puts "flat timing: every unannotated driver at $corner drives no net"
 }
 
 # Collect the boundary pins of each bank
@@ -258,32 +169,17 @@ foreach bank $banks {
   dict set boundary $bank out [get_pins -filter "direction == output" $bank/*]
 }
 
-# Find unconstrained paths across the boundary
+# Find the worst boundary slack by corner, bank, direction and check
+# The first search in a scene also runs its delay calculation.
 set all_pins [concat {*}[lmap {bank directions} $boundary {concat {*}[dict values $directions]}]]
-set unconstrained {}
-foreach path_end [find_timing_paths -through $all_pins -path_delay min_max -unconstrained \
-  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  if {[$path_end is_unconstrained]} {
-    lappend unconstrained [get_full_name [[$path_end path] pin]]
-  }
-}
-set unconstrained [lsort -unique $unconstrained]
-puts "flat timing: [llength $unconstrained] unconstrained endpoints behind the bank boundaries"
-
-# Find the worst boundary slack by bank, direction, check and corner
-set channel [open $report w]
-puts $channel "Flat timing of qcache in $mode mode"
-puts $channel "Top $top_netlist, $top_spef"
-puts $channel "Banks $bank_netlist, $bank_spef"
-puts $channel "Constraints $sdc"
-puts $channel ""
-puts $channel [format "%-8s %-5s %10s %10s %10s %10s" bank path "setup SS" "setup FF" "hold SS" "hold FF"]
+set slacks {}
 set worst {max {} min {}}
-dict for {bank directions} $boundary {
-  dict for {direction pins} $directions {
-    set row {}
-    foreach delay {max min} {
-      foreach corner {SS FF} {
+set missing_paths {}
+foreach corner {SS FF} {
+  set start [clock milliseconds]
+  dict for {bank directions} $boundary {
+    dict for {direction pins} $directions {
+      foreach delay {max min} {
         set slack ""
         foreach path_end [find_timing_paths -through $pins -path_delay $delay -scenes $corner \
           -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
@@ -296,16 +192,47 @@ dict for {bank directions} $boundary {
           }
         }
         if {$slack == ""} {
-          lappend row "none"
-          fail "no constrained $delay path $direction $bank at $corner"
+          dict set slacks $bank $direction $delay $corner none
+          lappend missing_paths "$delay $direction $bank at $corner"
+          continue
         }
-        lappend row [format %.1f $slack]
+        dict set slacks $bank $direction $delay $corner [format %.1f $slack]
         set current [dict get $worst $delay]
         if {$current == "" || $slack < [lindex $current 0]} {
           dict set worst $delay [list $slack $bank $direction $corner]
         }
       }
     }
+  }
+  set elapsed [expr {([clock milliseconds] - $start) / 1000.0}]
+  dict set seconds $corner [expr {[dict get $seconds $corner] + $elapsed}]
+  puts [format "flat timing: boundary slack at %s found in %.0f s, %.0f s with its parasitics" \
+    $corner $elapsed [dict get $seconds $corner]]
+}
+
+# Find unconstrained paths across the boundary
+set unconstrained {}
+foreach path_end [find_timing_paths -through $all_pins -path_delay min_max -unconstrained \
+  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  if {[$path_end is_unconstrained]} {
+    lappend unconstrained [get_full_name [[$path_end path] pin]]
+  }
+}
+set unconstrained [lsort -unique $unconstrained]
+puts "flat timing: [llength $unconstrained] unconstrained endpoints behind the bank boundaries"
+
+# Write the slack table
+file mkdir [file dirname $report]
+set channel [open $report w]
+puts $channel "Flat timing of qcache in $mode mode"
+puts $channel "Top $top_netlist, $top_spef"
+puts $channel "Banks $bank_netlist, $bank_spef"
+puts $channel "Constraints $sdc"
+puts $channel ""
+puts $channel [format "%-8s %-5s %10s %10s %10s %10s" bank path "setup SS" "setup FF" "hold SS" "hold FF"]
+dict for {bank directions} $slacks {
+  dict for {direction checks} $directions {
+    set row [list [dict get $checks max SS] [dict get $checks max FF] [dict get $checks min SS] [dict get $checks min FF]]
     puts $channel [format "%-8s %-5s %10s %10s %10s %10s" $bank $direction {*}$row]
     puts [format "flat timing: %s %s, setup %s ps at SS and %s ps at FF, hold %s ps at SS and %s ps at FF" \
       $bank $direction {*}$row]
@@ -316,6 +243,9 @@ foreach endpoint $unconstrained {
   puts $channel "Unconstrained endpoint $endpoint"
 }
 close $channel
+if {[llength $missing_paths] > 0} {
+  fail "no constrained [lindex $missing_paths 0], [llength $missing_paths] such checks in all"
+}
 
 # Report the worst paths in full
 foreach delay {max min} {

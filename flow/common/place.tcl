@@ -26,12 +26,17 @@ global_placement -timing_driven -routability_driven -density $place_density
 puts "$design: global placement done after [expr {[clock seconds] - $start}] s"
 
 # Buffer the inputs that reach logic directly
-# Every port must meet a buffer. insert_buffer crashes without a name. Hold repair gives most inputs one later, but
+# Every port must meet a buffer. Hold repair gives most inputs one later, but
 # a reset or a valid that fans out into gates would keep its long port net,
-# whose slew repair does not touch.
+# whose slew repair does not touch. insert_buffer crashes without a name.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set clock_ports [lmap pin [get_property [all_clocks] sources] {get_full_name $pin}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach pin [get_property $clock sources] {
+    lappend clock_ports [get_full_name $pin]
+  }
+}
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
