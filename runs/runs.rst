@@ -80,6 +80,47 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - none reported
      - 7,424 markers at 70% of the first detailed pass, stopped
      - 24,176 after repair, 68.1%
+   * - r07
+     - 576d440
+     - ``qbank``
+     - scan, clock tree, global route, chains ordered by clock gate
+     - +22.5
+     - 0
+     - +8.1
+     - none reported
+     - not run
+     - 10,322 after the tree and repair (73 hold buffers after the tree)
+   * - r08
+     - 576d440
+     - ``qbank``
+     - detailed route (64 passes, 87 min), fill, extraction, GDS, views
+     - +41.7
+     - 0
+     - +6.2
+     - none reported
+     - 2 router markers (SRAM pin against the SRAM below)
+     - 10,322, 57.7%
+   * - s01
+     - 630646b
+     - ``qbank``
+     - whole ``signoff run`` on r08, SIGNOFF FAIL (23 passed)
+     - +41.7
+     - 0
+     - +6.2
+     -
+     - 2 routing markers; DRC passed
+     - power 46.3 mW
+   * - r09
+     - 78855e2
+     - ``qcache``
+     - scan, clock trees, global route on the r06 netlist at density 0.50;
+       detailed route stopped in its second pass at 19 GB
+     - +11.0
+     - 0
+     - +5.7
+     - 0
+     - 9,757 markers after the first pass (54.5 min, 6 threads)
+     - 1,090 hold buffers
 
 Records
 -------
@@ -89,6 +130,8 @@ Records
    r01_r02_first_placement
    r03_qbank_clock_tree
    r05_r06_top_clock_tree
+   r07_r08_partition_to_gds
+   r09_top_routability
    bench_and_mutants
    target_scripts
    hierarchy_checks
