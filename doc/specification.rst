@@ -651,9 +651,10 @@ fits on M4 and M6.
 Partition
 ^^^^^^^^^
 
-A partition is 115.02 um tall, a core of 418 rows of 0.27 um (112.86 um) inside
-a 1.08 um margin. The height is set by its tallest SRAM column (109.2 um). The
-row count is even, so the mirrored copies stay on the top's row grid. The width
+A partition is 115.56 um tall, a core of 420 rows of 0.27 um (113.4 um) inside
+a 1.08 um margin. The height is set by its tallest SRAM column (109.2 um) and
+its two 0.54 um gaps, and the die height is a multiple of 2.16 um with an
+even row count, so the mirrored copies stay on the top's row grid. The width
 is set after the first synthesis for 56% utilization, counted as standard
 cells, taps and macros over the core area, and the outline is fixed at RTL
 freeze. From placement to the final layout the utilization must stay within 2
@@ -693,17 +694,21 @@ the ``qbank`` master).
      - 109.2 um
 
 Every fakeram has its pins on its left edge on M4, so in the ``qbank`` master
-every SRAM is placed MY with its pins toward the logic. The pins of columns 1
+every SRAM is placed MY with its pins toward the logic. SRAMs stacked in one
+column stand 0.54 um apart, with the gap kept free of cells, because an SRAM's
+lowest pins lie 48 nm above its edge and would otherwise break M4 spacing to
+the SRAM below. The pins of columns 1
 and 2 face the back of the next column, so a 5 um pin channel stands beside
 each, and the hold buffers on the SRAM inputs are placed there. The columns and
 channels take 51.8 um of the width.
 
 The core width follows from the synthesized area as
-``(standard cells + taps + 3,722 um2) / (0.56 x 112.86 um)``, where 3,722 um2
-is the area of the seven SRAMs. At the planned 23,000 cells and an average of
-about 0.17 um2 a cell with taps (estimate), the core is about 120 um wide and
-the partition about 122 um. If the first synthesis gives a different area, the
-partition width changes with it, and the die width by twice as much.
+``(standard cells + taps + 3,722 um2) / (0.56 x 113.4 um)``, where 3,722 um2
+is the area of the seven SRAMs. The first synthesis (run r01) gave 1,799.4
+um2 of cells, and with the taps estimated the width comes to 1,634 sites of
+0.054 um, a core of 88.236 x 113.4 um and a partition of 90.396 x 115.56 um at
+55.9% utilization. This outline was fixed at RTL freeze and is set in the
+partition's flow settings. The final layout of run r08 measured 57.7%.
 
 The partition pins are on the edge that faces the spine (east in the master),
 in the part of that edge nearest the die centre. With the four orientations

@@ -132,6 +132,7 @@ Records
    r05_r06_top_clock_tree
    r07_r08_partition_to_gds
    r09_top_routability
+   rtl_freeze
    bench_and_mutants
    target_scripts
    hierarchy_checks

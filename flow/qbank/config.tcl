@@ -15,9 +15,11 @@ set blackbox_parameters {}
 set clock_period 1111
 
 # Floorplan
-set row_count 418
+# The outline is frozen at 420 rows by 1,634 sites (core 88.236 x 113.4 um),
+# which the first synthesis sized for 56% utilization.
+set row_count 420
 set core_margin 1.08
-set core_width {}
+set core_width 88.236
 set target_utilization 0.56
 set ring_channel 5.0
 set pin_span {0.0 0.5}

@@ -31,13 +31,11 @@ if {[llength $ring_srams] != 4 || [llength $state_srams] != 2 || [llength $waite
 # Size the core
 # The height is set by the state column (109.2 um). The die height is a
 # multiple of 2.16 um, so that a copy mirrored about x keeps its rows and its
-# M4 pins on the top's row and track grids, and the row count is even. Until
-# the outline is frozen in the settings, the width follows the synthesized
-# area.
+# M4 pins on the top's row and track grids, and the row count is even. With
+# no width in the settings, the width follows the synthesized area.
 set site_width 0.054
 set row_height 0.27
-set row_count 420
-set margin 1.08
+set margin $core_margin
 set core_height [expr {$row_count * $row_height}]
 set tap_area [expr {0.054 * $row_height * 2}]
 if {$core_width == ""} {

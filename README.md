@@ -18,36 +18,44 @@ the review table and the integration notes are in `doc/`.
 
 ## Status
 
-The design is not signed off. Both levels place at full size. The partition
-has reached detailed routing and the top global routing, on the placed
-partition's views, so no level has a GDS yet, and no whole `signoff run` has
-been made. The bench passes every
-run, mutants pass, and the two protocol models pass. Open items stand in
-`signoff/pending`. The figures below come from commits 6d80674 to a42a023, as the run
-records in `runs/` say, and slack rests on the fakeram
-typical-only SRAM models, so every slack figure is an estimate.
+The design is not signed off. The RTL is frozen (see `runs/rtl_freeze.rst`),
+with the partition's outline fixed at 90.396 x 115.56 um. The partition has
+reached GDS once (run r08) and had its first whole `signoff run` (s01), which
+passed timing in both modes at SS, TT and FF with extracted parasitics, static
+IR drop, DRC, LVS, equivalence and the netlist bench, and failed on two router
+markers, two unbuffered ports, a missing design file and a missing record row.
+Each has a fix in the flow or the configuration, and run r10 rebuilds the
+partition with them. The top has reached global route with no overflow (r09),
+but its detailed route has not finished, so the top has no GDS and no sign-off
+run yet. The bench passes every run with full line and branch coverage, all
+mutants are caught, and the two protocol models pass. Open items stand in
+`signoff/pending`. SRAM timing rests on the fakeram typical-only models, so
+every slack and power figure is an estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 900 MHz (1,111 ps) | `qbank` met at global route, `qcache` 53 ps short (estimates) | r03, r06 |
-| `qbank` setup WNS at SS | 0 ps at sign-off, -55 ps at placement | +159.9 ps placed, +16.7 ps at global route | r01, r03 |
-| `qbank` hold WNS at FF | 0 ps | +10.2 ps at global route | r03 |
-| `qcache` setup WNS at SS | 0 ps at sign-off, -55 ps at placement | -20.2 ps placed, -53.2 ps at global route | r05, r06 |
-| `qcache` hold WNS at FF | 0 ps | +10.4 ps at global route | r06 |
+| Clock | 900 MHz (1,111 ps) | `qbank` met after extraction; `qcache` met at global route | r08, r09 |
+| `qbank` setup WNS at SS | 0 ps | +41.7 ps extracted, both modes | r08, s01 |
+| `qbank` hold WNS | 0 ps | +6.2 ps extracted | r08, s01 |
+| `qcache` setup WNS at SS | 0 ps | +11.0 ps at global route, on the r06 netlist | r09 |
+| `qcache` hold WNS at FF | 0 ps | +5.7 ps at global route, on the r06 netlist | r09 |
 | Throughput | 2,000 operations per 1,000 cycles | 2,000 | bench `workload` |
 | Contention-free latency | at most 15 cycles | 12 | bench `workload` |
 | Alarm to stalled issue | at most 4 cycles | 2.82 | bench `alarm` |
-| `qbank` cells | 46,000 (limit), 23,000 planned | 9,512 synthesized | r01 |
-| `qcache` own cells | 30,000 (limit), 15,000 planned | 15,581 synthesized | r02 |
+| `qbank` cells | 46,000 (limit), about 9,500 planned | 9,505 synthesized, 10,322 routed | s01, r08 |
+| `qcache` own cells | 30,000 (limit), 15,000 planned | 15,933 synthesized | e54230f placement |
 | `RESP_DEPTH` | 12 to 22 | 22 | r01 |
-| Partition utilization | 56% | 55.9% | r01 |
+| Partition utilization | 56% | 55.9% placed, 57.7% routed | r01, r08 |
 | Top aspect | about 4:3 | 1.33 (328.3 x 246.2 um) | r05 |
-| Channels between partitions | at most 12 um | 10.8 um | r02 |
-| SLVT share | at most 25% per level | 9.7% (`qbank`), 6.0% (`qcache`) after synthesis | r01, r02 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 100% in control | m02 |
-| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | not measured | |
-| Setup and hold with extracted parasitics, both modes | 0 ps | not measured | |
-| DRC, LVS | no class beyond a stock block's | not run | |
+| Channels between partitions | at most 12 um | 10.8 um | r05 |
+| SLVT share | at most 25% per level | 4.7% (`qbank` routed), 2.1% (`qcache` at global route) | r08, t01 |
+| Clock skew, insertion | 111 ps; 333 ps partition, 556 ps top | `qbank` 78.3 ps and 277.4 ps at SS | r08 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | c01 to c04 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control | m03 |
+| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` within 1.0%; top not measured | s01 |
+| Power | | `qbank` 46.3 mW (estimate) | s01 |
+| DRC, LVS | no class beyond a stock block's | `qbank` passed; top not run | s01 |
+| Routing markers | none | `qbank` 2 (fixed in the floorplan, r10); top not finished | r08, r09 |
 
 ## Tools
 
@@ -61,11 +69,15 @@ uses `rumur` from Debian's packages and installs it if it is missing.
 
 | Command | What it does |
 | --- | --- |
-| `make test` | The landing test that CI runs: lock, design, bench and mutants at both levels, the partition flow through placement and scan stitching, the floorplan and scan target check, and `signoff run --early` on both levels. |
+| `make test` | The landing test that CI runs: lock, design, bench and coverage at both levels, mutants at the top, the partition flow through placement and scan stitching, the floorplan and scan target check, and `signoff run --early` on both levels. |
 | `make model` | Model-checks the queue protocol and the bank pipeline (outside CI, about five minutes). |
 | `make place-qbank`, `make place-qcache` | Synthesis, floorplan, power grid and placement of a level, in `build/LEVEL/`. |
 | `make route-qbank`, `make final-qbank`, `make views-qbank` | Clock tree, routing, fill and GDS of the partition, and its views for the top. |
-| `make scan-shift-qbank` | Shifts a pattern through every partition chain and checks it at `scan_out`. |
+| `make scan-shift-qbank`, `make scan-shift-qcache` | Shifts a pattern through every chain of a level's final netlist and checks it at `scan_out`. |
+| `make targets-qbank`, `make targets-qcache` | Measures the targets that `signoff` does not judge (utilization, SLVT share, aspect, channels, `VDD_SNS`, clock skew and insertion) on the final layout. |
+| `make four-state` | Simulates the top in Icarus from an unknown state and fails if a control output is unknown after reset. |
+| `make flat-timing-qcache` | Times the paths across the partition boundary on both levels' final netlists and parasitics, in both modes at SS and FF. |
+| `make signoff` | Builds every level to GDS and runs `signoff` and all of the checks above, and fails if any of them fails. It takes hours and runs outside CI. |
 
 `build/` is best made a link to a folder outside the checkout. Each stage
 saves its database, and reruns only when the content of its inputs changes.
@@ -81,6 +93,6 @@ saves its database, and reruns only when the content of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage and level, driven by make |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `scripts/` | The project's own checks: floorplan targets, scan shift |
+| `scripts/` | The project's own checks: floorplan and scan targets, layout and clock targets, scan shift, four-state simulation, flat timing |
 | `doc/` | Specification, interface, integration notes, review table, models |
 | `runs/` | Run table, run records and layout pictures |
