@@ -124,9 +124,9 @@ yet measured.
 Floorplan and pins
 ------------------
 
-The outline is a rectangle of about 360 x 270 um. The width depends on the
-partition width, which is set after the first synthesis and fixed at RTL
-freeze, so take the outline from the LEF of the build that you integrate.
+The outline is a rectangle of 328.32 x 246.24 um, which follows from the
+partition outline fixed at RTL freeze (90.396 x 115.56 um). Take the exact
+outline from the LEF of the build that you integrate.
 
 .. list-table::
    :header-rows: 1
@@ -191,10 +191,7 @@ Open items
 The following are not settled at the time of this build, and the README tracks
 each of them:
 
-* The design has not passed ``make signoff`` at either level.
-* Cell counts (23,000 for each partition and 15,000 for the top) are
-  estimates until the first synthesis, and ``RESP_DEPTH`` is set after it.
-* The partition outline and the die size are derived, not measured, until
-  RTL freeze.
+* The design has not passed ``make signoff`` at either level. The top has no
+  GDS yet, because its detailed route has not finished.
 * Timing and power that include the SRAMs rest on typical-only models and are
   estimates.
