@@ -22,11 +22,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Hook up the SRAMs
-# Their supply pins are M4 bars across the whole macro, which the M5 straps
-# cross.
+# Their supply pins are M4 bars across the whole macro. The core's M5 straps
+# cross each bar only once or twice, which left a state SRAM 1.03% below VDD
+# (sign-off run s02), so each SRAM gets M5 straps of its own at a quarter of
+# the core pitch.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
   -halo {0.54 0.27 0.54 0.27}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.675
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
 
 # Check that every supply pin reaches the grid
