@@ -121,6 +121,27 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - 0
      - 9,757 markers after the first pass (54.5 min, 6 threads)
      - 1,090 hold buffers
+   * - r10
+     - b0baf0e
+     - ``qbank``
+     - full flow to GDS and views with the SRAM gap, eased M2 and M3 and port
+       buffers
+     - +47.7
+     - 0
+     - +5.8
+     - none reported
+     - 0 router markers after 5 passes (78 min)
+     - 10,236, 57.4%
+   * - s02
+     - c89e725
+     - ``qbank``
+     - whole ``signoff run --record`` on r10, SIGNOFF FAIL (22 passed)
+     - +46.9
+     - 0
+     - +5.8
+     -
+     - routing and DRC passed; IR 1.0251% against 1.0%
+     - power 46.3 mW
 
 Records
 -------
@@ -132,6 +153,7 @@ Records
    r05_r06_top_clock_tree
    r07_r08_partition_to_gds
    r09_top_routability
+   r10_partition_clean_route
    rtl_freeze
    bench_and_mutants
    target_scripts

@@ -60,8 +60,10 @@ if {$step == "global"} {
   puts "$design: global route done after [expr {[clock seconds] - $start}] s"
 
   # Repair slew and capacitance on routed estimates
+  # The margin covers the extracted wire. Without it the reset synchronizer's
+  # SETN pins reached 335 ps against the 320 ps limit after extraction.
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
