@@ -157,6 +157,173 @@ On 3 cores (``-j 3``), ``--only lock,design,bench,coverage,mutants`` at the
 top took 13 min 42 s in c01 and 11 min 29 s in c02, of which the mutants took
 684 s. CI runs it without ``-j``, on every core of its machine.
 
+Partition mutants (m04)
+-----------------------
+
+The partition's mutants are drawn in ``qbank`` and simulated in bank 0 of the
+top's bench (``dut.u_bank0``), so only stimulus that reaches bank 0 can catch
+them. Sign-off run s02 caught 20 of 30 and 19 of 20 in control logic. Run m04
+repeated it on commit 0566bb2's RTL and bench, then again with the bench
+change below:
+
+::
+
+   signoff run signoff/qbank.toml --only lock,design,bench,mutants -j 3 --out build/h7-mut
+   signoff run signoff/qbank.toml --only lock,design,bench,mutants -j 3 --out build/h7-mut2
+   signoff run signoff/qbank.toml --only lock,design,bench,coverage,mutants -j 3 --out build/h7-mut3
+   signoff run signoff/qcache.toml --only lock,design,bench,coverage -j 3 --out build/h7-top
+
+The first pass gave the table of s02 again:
+
+::
+
+   fail all: 66.667 % (at least 85), 20 of 30 caught (0 others proved equivalent, 1 set aside)
+
+Seven of the ten survivors are in the waiter allocator of bank 0. A node
+number is never seen at a port, so a wrong node shows only when it makes two
+lists share a node and one list's write overwrites the other's waiter. The
+``limits`` run already filled bank 0's pool, but each wrong node it made was
+either a free one or one that no later park wrote, and a node lost from the
+free map was never needed again because the pool count ran out first.
+
+The ``limits`` run now ends with the task ``pool_reuse`` in bank 0. It
+builds the cases below from the allocator's order, in which a park takes the
+lowest free node and a first park also takes the highest as its spare (the
+Specification's section on waiter lists names the two encoders but not this
+order). The bench checks only what the Interface document states, so the
+cases stay valid under any order, but they catch these mutants only under
+this one.
+
+* A long list takes nodes 0 and 255, another queue takes them back, and the
+  long list then frees nodes 1 to 254 in ascending order, so the highest free
+  node steps through every value.
+* The pool is filled, one waiter is completed and one more dequeue is
+  parked, which writes into the last spare. If a node was lost from the free
+  map, that spare is also the list's second waiter.
+* Only nodes 1 to 6 (then 1 to 64) are left free, with everything above them
+  taken. A first park takes node 6 (64) as its spare from the high encoder,
+  and a second park on the same queue writes into it.
+* Only nodes 150 and 151 are left free, with node 149 as another queue's
+  spare. A first park takes 151 and frees it when it completes, and two
+  appends on the other queue follow.
+
+Each case ends by completing every waiter, so the reference model sees any
+waiter that was overwritten. The bench passes with the task in place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Result
+   * - 1, 14, 26 (``waiter_allocator.sv:73``, low terms of ``taken``)
+     - A low take also clears one other node (128 + j, a node of group g
+       with member 13, or 208 + j) in the free map, which the pool count
+       still holds.
+     - Caught in ``limits``, in the last-spare case
+   * - 29 (``waiter_allocator.sv:66``, ``high_member[12]`` stuck at 1)
+     - A first park with the spare in group 15 also clears node 252.
+     - Caught in ``limits``, in the last-spare case
+   * - 15 (``waiter_allocator.sv:73``, high term of node 70 stuck at 1)
+     - Every free map update clears node 70 while the highest free node ends
+       in 6, with no take at all.
+     - Caught in ``limits``: the ascending frees lose node 70, and the
+       last-spare case shows it
+   * - 22 (``priority_encoder.sv:34``, high encoder, nodes 0 to 7)
+     - A spare at an even node below 8 is given as the odd node above it.
+     - Caught in ``limits``, spare node 6
+   * - 24 (``priority_encoder.sv:34``, high encoder, nodes 64 to 95)
+     - Bit 2 of the spare is set, so node 64 is given as 68.
+     - Caught in ``limits``, spare node 64
+   * - 4 (``priority_encoder.sv:34``, high encoder, nodes 148 to 151)
+     - A spare at 150 or 151 is given as 148 or 149.
+     - Caught in ``limits``, spare node 151
+   * - 12, 16 (read enable of the upper state SRAM stuck at 1)
+     - Equivalent, see below.
+     - Survived
+   * - 103 (``bank_pipeline.sv:154``, bit 2 of ``init_row`` inverted)
+     - Equivalent, see below.
+     - Survived
+
+The lines that caught them:
+
+::
+
+   1:  MISMATCH cycle 27132: port 0 response done core=0 tag=4550 ...: response to a dequeue that should still be parked
+   22: MISMATCH cycle 28657: port 1 response done core=9 tag=6324 ...: response with no outstanding request of its tag
+   24: MISMATCH cycle 30341: port 1 response done core=9 tag=6639 ...: response with no outstanding request of its tag
+   4:  MISMATCH cycle 32625: port 1 response done core=9 tag=6984 ...: queue 164 order: expected done core=8 tag=6983 ... first
+
+Mutants 14, 15, 26 and 29 failed on the same line as mutant 1.
+
+Three survivors change nothing at the ports, and no test can catch them:
+
+* Mutants 12 and 16 read the upper state SRAM at every edge. The update uses
+  the read data only when an operation moves on from the issue stage, and
+  that operation was read at the edge before, either when it issued or on
+  its last held edge. A read at any other edge is never used. The
+  ``signoff`` rule that sets aside unused RAM reads did not set these aside
+  (it covers macros with a kit RAM's pin names and may not finish on a large
+  design), so they stay as survivors.
+* Mutant 103 makes the clear after reset write the rows of each group of
+  eight in another order (4, 1, 6, 3, 0, 5, 2, 7, then 12, 9 and so on).
+  Every row is still written once, row 127 is still last, and ``init_done``
+  rises on the same edge, so every state word is zero when the ports become
+  ready. The proof that replaces equivalent mutants cuts the SRAMs out and
+  so sees the changed write address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - m04, first pass
+     - m04, with ``pool_reuse``
+   * - mutants caught, all
+     - 20 of 30 (66.7%)
+     - 28 of 30 (93.3%)
+   * - mutants caught, control
+     - 19 of 20
+     - 19 of 20
+   * - ``limits`` simulated time
+     - 28 us
+     - 37 us
+   * - bench simulated time, ten runs
+     - 237 us
+     - 246 us
+   * - bench wall time, ten runs, three at a time
+     - 7.9 s
+     - 9.6 s
+   * - mutants check on 3 cores
+     - 542 s
+     - 400 s, and 461 s beside coverage
+   * - ``qbank`` lines and branches
+     - 100% and 100% (c04)
+     - 100% (242 of 242) and 100% (107 of 107)
+   * - ``qcache`` lines and branches
+     - 100% and 100% (c03)
+     - 100% (576 of 576) and 100% (251 of 251)
+
+The wall times are sums of Verilator's figures for each run and vary by
+about a second between passes, because the runs share three cores. No run is
+near the bench's limit of 40 seconds, and under a mutant the ``limits`` run
+took about 2 s of the 19 s that ``signoff`` allows each mutated run. The
+mutants check was faster after the change because the former survivors now
+stop at ``limits``, the fifth run, instead of running all ten.
+
+With the caught count above the bar, the ``qbank:mutants`` row of
+``signoff/pending`` failed the second pass (``nothing fails under the pending
+row qbank:mutants: remove the row``), so the row is removed. The third pass
+then gave:
+
+::
+
+   PASS  coverage     3 of 3 items passed, 337 s
+   PASS  mutants      2 of 2 items passed, 461 s
+   all 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+   control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+The top's mutants were not run again with this bench.
+
 Four-state simulation
 ---------------------
 
@@ -210,5 +377,5 @@ copies produced a counterexample.
 Not run
 -------
 
-Mutants of the partition (``signoff/qbank.toml``), gate-level simulation,
-and the four-state run against a routed netlist, which does not exist yet.
+Gate-level simulation, the top's mutants with the bench of m04, and the
+four-state run against a routed netlist, which does not exist yet.

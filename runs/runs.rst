@@ -142,6 +142,17 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      -
      - routing and DRC passed; IR 1.0251% against 1.0%
      - power 46.3 mW
+   * - r11
+     - b0baf0e
+     - ``qcache``
+     - frozen RTL on the r08 partition views: placement, scan, clock trees,
+       global route, detailed route started
+     - +10.5
+     - 0
+     - -3.8
+     - 0
+     - 10,687 markers after the first pass (43.6 min, 10 threads)
+     - 17,057 placed, 67.0%; 683 hold buffers
 
 Records
 -------
@@ -154,6 +165,7 @@ Records
    r07_r08_partition_to_gds
    r09_top_routability
    r10_partition_clean_route
+   r11_top_on_routed_views
    rtl_freeze
    bench_and_mutants
    target_scripts
