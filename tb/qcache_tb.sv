@@ -1922,6 +1922,7 @@ module qcache_tb;
     end
 
     for (int bank = 0; bank < BANKS; bank++) pool_in_bank(bank);
+    pool_reuse(0);
   endtask
 
   // Walk both priority encoders of one bank's waiter pool over every node
@@ -1971,6 +1972,69 @@ module qcache_tb;
     enqueue_many(1, long_list, 250);
     drain(3000, "pool below a taken pool");
     wait_cycles(80);
+    if (model.free_nodes[bank] != POOL_NODES) fail($sformatf("bench: bank %0d pool not back to full", bank));
+  endtask
+
+  // Complete parked dequeues and let the freed nodes settle
+  task automatic complete_waiters(int port, int queue, int count, string what);
+    enqueue_many(port, queue, count);
+    drain(count * 4 + 200, what);
+    wait_cycles(80);
+  endtask
+
+  // Reuse the waiter nodes of one bank in patterns where a node taken twice
+  // puts one queue's dequeue into another queue's list. The long list first
+  // takes nodes 0 and 255 and then the others in ascending order. The four
+  // banks are one design, so bank 0 alone carries these patterns.
+  task automatic pool_reuse(int bank);
+    int long_list = pq(bank, 40);
+    int first = pq(bank, 41);
+    int second = pq(bank, 42);
+    int spare_below[2] = '{6, 64};
+
+    // Sweep the highest free node up from node 1 while the first queue holds
+    // nodes 0 and 255.
+    note($sformatf("bank %0d: free nodes rising under a taken node 255", bank));
+    park_many(0, long_list, 255);
+    complete_waiters(1, long_list, 2, "nodes 0 and 255 freed");
+    park_many(0, first, 1);
+    complete_waiters(1, long_list, 253, "ascending frees");
+    complete_waiters(0, first, 1, "first queue emptied");
+
+    // Exhaust the pool, free one node and park into the last spare. A node
+    // lost from the free map leaves the list with a spare that is also a
+    // waiter, and this park overwrites that waiter.
+    note($sformatf("bank %0d: park into the last spare", bank));
+    park_many(0, long_list, 255);
+    complete_waiters(1, long_list, 1, "one node back");
+    park_many(0, long_list, 1);
+    complete_waiters(1, long_list, 255, "last spare");
+
+    // Free nodes 1 to N only, so a first park takes node N as its spare from
+    // the high encoder with node N + 1 and above taken, then append into it.
+    foreach (spare_below[i]) begin
+      note($sformatf("bank %0d: spare node %0d below a taken pool", bank, spare_below[i]));
+      park_many(0, long_list, 255);
+      complete_waiters(1, long_list, spare_below[i] + 2, "low nodes freed");
+      park_many(0, first, 1);
+      park_many(1, second, 2);
+      complete_waiters(0, second, 2, "spare from below");
+      complete_waiters(0, first, 1, "first queue emptied");
+      complete_waiters(1, long_list, 253 - spare_below[i], "long list emptied");
+    end
+
+    // Leave nodes 150 and 151 free with node 149 as the first queue's spare.
+    // A first park takes 151 as its spare and frees it when it completes, and
+    // the two appends that follow must use 149, 150 and 151 once each.
+    note($sformatf("bank %0d: spare node 151 above a taken spare", bank));
+    park_many(0, long_list, 255);
+    complete_waiters(1, long_list, 153, "nodes up to 151 freed");
+    park_many(0, first, 150);
+    park_many(1, second, 1);
+    complete_waiters(0, second, 1, "nodes 150 and 151 freed");
+    park_many(1, first, 2);
+    complete_waiters(0, first, 152, "first queue emptied");
+    complete_waiters(1, long_list, 102, "long list emptied");
     if (model.free_nodes[bank] != POOL_NODES) fail($sformatf("bench: bank %0d pool not back to full", bank));
   endtask
 
