@@ -26,7 +26,7 @@ routing, DRC, LVS, equivalence, crossings, the netlist bench and gate-level
 simulation. It missed static IR drop by 0.025 points (1.0251% against 1.0%),
 the slew limit at the reset synchronizer by 15 ps, and the partition's mutant
 bar (20 of 30 caught against 85%). The flow now carries fixes for the first
-two, and the bench is being extended for the third. The top has reached
+two, and new bench cases catch 28 of the 30 partition mutants (run m04). The top has reached
 global route on the routed partition's views with no overflow (r11), but its
 detailed route has not finished, so the top has no GDS and no sign-off run
 yet. Open items stand in `signoff/pending`. SRAM timing rests on the fakeram
@@ -51,7 +51,7 @@ typical-only models, so every slack and power figure is an estimate.
 | SLVT share | at most 25% per level | 4.7% (`qbank` routed), 2.3% (`qcache` placed) | r10, r11 |
 | Clock skew, insertion | 111 ps; 333 ps partition, 556 ps top | `qbank` 45.2 ps and 253.1 ps at SS | r10 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | c01 to c04 |
-| Mutants caught | at least 85% at each level | `qbank` 20 of 30; `qcache` 30 of 30, 20 of 20 in control | s02, m03 |
+| Mutants caught | at least 85% at each level | `qbank` 28 of 30, 19 of 20 in control; `qcache` 30 of 30, 20 of 20 in control | m04, m03 |
 | Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 1.0251%; top not measured | s02 |
 | Slew | Liberty's and the SDC's limits | `qbank` 335 ps against 320 ps at three reset pins | s02 |
 | Power | | `qbank` 46.3 mW (estimate) | s02 |
