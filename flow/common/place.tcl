@@ -21,6 +21,22 @@ global_placement -skip_io -density $place_density
 source [file join $root flow $level pins.tcl]
 puts "$design: pins placed after [expr {[clock seconds] - $start}] s"
 
+# Give each tied pin a tie cell of its own
+# One TIEHI drove the 128 write-mask pins of the state SRAMs and the reset
+# synchronizer's set pins, 370 ps of slew against 320 ps after extraction,
+# and repair_design leaves tie nets alone.
+set tie_ports {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master match kind]} {
+    set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+    lappend tie_ports $library/$master/[expr {$kind == "HI" ? "H" : "L"}]
+  }
+}
+foreach port [lsort -unique $tie_ports] {
+  repair_tie_fanout -separation 1 $port
+}
+
 # Place for timing
 global_placement -timing_driven -routability_driven -density $place_density
 puts "$design: global placement done after [expr {[clock seconds] - $start}] s"

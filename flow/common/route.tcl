@@ -60,8 +60,8 @@ if {$step == "global"} {
   puts "$design: global route done after [expr {[clock seconds] - $start}] s"
 
   # Repair slew and capacitance on routed estimates
-  # The margin covers the extracted wire. Without it the reset synchronizer's
-  # SETN pins reached 335 ps against the 320 ps limit after extraction.
+  # The margins cover the difference between the global route's estimate and
+  # the extracted wire.
   estimate_parasitics -global_routing
   repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
