@@ -153,6 +153,27 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - 0
      - 10,687 markers after the first pass (43.6 min, 10 threads)
      - 17,057 placed, 67.0%; 683 hold buffers
+   * - r12
+     - 0566bb2
+     - ``qbank``
+     - full flow to GDS and views with SRAM straps and slew margin
+     - +41.7
+     - 0
+     - +7.0
+     - none reported
+     - 0 router markers after 7 passes (88 min)
+     - 10,234, 57.4%
+   * - s03
+     - 3d2ee51
+     - ``qbank``
+     - whole ``signoff run --record`` on r12, FAIL only on the stale IR row
+       and the open slew item
+     - +41.7
+     - 0
+     - +7.0
+     -
+     - routing and DRC passed; IR 0.63%
+     - power 46.3 mW
 
 Records
 -------
@@ -166,6 +187,7 @@ Records
    r09_top_routability
    r10_partition_clean_route
    r11_top_on_routed_views
+   r12_partition_ir_and_slew
    rtl_freeze
    bench_and_mutants
    target_scripts
