@@ -20,43 +20,43 @@ the review table and the integration notes are in `doc/`.
 
 The design is not signed off. The RTL is frozen (see `runs/rtl_freeze.rst`),
 with the partition's outline fixed at 90.396 x 115.56 um. The partition has
-reached GDS with no routing marker (run r10), and its whole `signoff run`
-(s02) passed timing in both modes at SS, TT and FF with extracted parasitics,
-routing, DRC, LVS, equivalence, crossings, the netlist bench and gate-level
-simulation. It missed static IR drop by 0.025 points (1.0251% against 1.0%),
-the slew limit at the reset synchronizer by 15 ps, and the partition's mutant
-bar (20 of 30 caught against 85%). The flow now carries fixes for the first
-two, and new bench cases catch 28 of the 30 partition mutants (run m04). The top has reached
-global route on the routed partition's views with no overflow (r11), but its
-detailed route has not finished, so the top has no GDS and no sign-off run
-yet. Open items stand in `signoff/pending`. SRAM timing rests on the fakeram
-typical-only models, so every slack and power figure is an estimate.
+reached GDS with no routing marker (run r12), and its whole `signoff run`
+(s03) passed every check but one: timing in both modes at SS, TT and FF with
+extracted parasitics, static IR drop, routing, DRC, LVS, equivalence,
+crossings, coverage, mutants, the netlist bench and gate-level simulation.
+Three pins on a shared tie net miss the slew limit (370 ps against 320 ps);
+placement now gives each tied pin its own tie cell, and the partition has not
+been routed with that yet. The top has reached global route on the routed
+partition's views with no overflow (r11), and its detailed route has not
+finished, so the top has no GDS and no sign-off run yet. Open items stand in
+`signoff/pending`. SRAM timing rests on the fakeram typical-only models, so
+every slack and power figure is an estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 900 MHz (1,111 ps) | `qbank` met after extraction; `qcache` met at global route | s02, r11 |
-| `qbank` setup WNS at SS | 0 ps | +46.9 ps extracted, both modes | s02 |
-| `qbank` hold WNS | 0 ps | +5.8 ps extracted | s02 |
+| Clock | 900 MHz (1,111 ps) | `qbank` met after extraction; `qcache` met at global route | s03, r11 |
+| `qbank` setup WNS at SS | 0 ps | +41.7 ps extracted, both modes | s03 |
+| `qbank` hold WNS | 0 ps | +7.0 ps extracted | s03 |
 | `qcache` setup WNS at SS | 0 ps | +10.5 ps at global route | r11 |
 | `qcache` hold WNS at FF | 0 ps | -3.8 ps at global route, one shift hop | r11 |
 | Throughput | 2,000 operations per 1,000 cycles | 2,000 | bench `workload` |
 | Contention-free latency | at most 15 cycles | 12 | bench `workload` |
 | Alarm to stalled issue | at most 4 cycles | 2.82 | bench `alarm` |
-| `qbank` cells | 46,000 (limit), about 9,500 planned | 9,505 synthesized, 10,236 routed | s02, r10 |
+| `qbank` cells | 46,000 (limit), about 9,500 planned | 9,505 synthesized, 10,234 routed | s03, r12 |
 | `qcache` own cells | 30,000 (limit), 15,000 planned | 15,926 synthesized, 17,057 placed | r11 |
 | `RESP_DEPTH` | 12 to 22 | 22 | r01 |
-| Partition utilization | 56% | 56.0% placed, 57.4% routed | r10 |
+| Partition utilization | 56% | 56.0% placed, 57.4% routed | r12 |
 | Top aspect | about 4:3 | 1.33 (328.3 x 246.2 um) | r11 |
 | Channels between partitions | at most 12 um | 10.8 um | r11 |
-| SLVT share | at most 25% per level | 4.7% (`qbank` routed), 2.3% (`qcache` placed) | r10, r11 |
-| Clock skew, insertion | 111 ps; 333 ps partition, 556 ps top | `qbank` 45.2 ps and 253.1 ps at SS | r10 |
+| SLVT share | at most 25% per level | 4.7% (`qbank` routed), 2.3% (`qcache` placed) | r12, r11 |
+| Clock skew, insertion | 111 ps; 333 ps partition, 556 ps top | `qbank` 45.8 ps and 251.8 ps at SS | r12 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | c01 to c04 |
-| Mutants caught | at least 85% at each level | `qbank` 28 of 30, 19 of 20 in control; `qcache` 30 of 30, 20 of 20 in control | m04, m03 |
-| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 1.0251%; top not measured | s02 |
-| Slew | Liberty's and the SDC's limits | `qbank` 335 ps against 320 ps at three reset pins | s02 |
-| Power | | `qbank` 46.3 mW (estimate) | s02 |
-| DRC, LVS | no class beyond a stock block's | `qbank` passed; top not run | s02 |
-| Routing markers | none | `qbank` none; top 10,687 after its first pass | r10, r11 |
+| Mutants caught | at least 85% at each level | `qbank` 93.3%, 95% in control; `qcache` 30 of 30, 20 of 20 in control | s03, m03 |
+| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 0.63%; top not measured | s03 |
+| Slew | Liberty's and the SDC's limits | `qbank` 370 ps against 320 ps at three pins on a tie net | s03 |
+| Power | | `qbank` 46.3 mW (estimate) | s03 |
+| DRC, LVS | no class beyond a stock block's | `qbank` passed; top not run | s03 |
+| Routing markers | none | `qbank` none; top 10,687 after its first pass | r12, r11 |
 
 ## Tools
 
