@@ -47,3 +47,11 @@ shorts, and M1 shows 55 spacing markers at cell pins. At the partition's
 rate, from 5,000 markers to none in five passes, the top needs three to four
 hours of detailed routing on this machine, which a later session must start
 first.
+
+.. image:: qcache_place.png
+   :alt: the top placed, with the four banks, the two tables and the sensor
+
+The picture shows the cause to work on first: the top's logic crowds the
+spine north of the sensor, toward the mesh ports, and the spine south of the
+sensor is nearly empty, so the router's markers gather where the mesh ports,
+both crossbars and the table pins meet.

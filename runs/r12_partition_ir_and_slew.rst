@@ -70,3 +70,8 @@ put in 131 TIEHI and 11 TIELO cells, each with one load, and passed its
 checks at 56.0%. The partition has not been routed with it yet, so
 ``electrical`` stays open in ``signoff/pending``, and it is the only item
 left between the partition and SIGNOFF PASS.
+
+.. image:: qbank_routed.png
+   :alt: the routed partition, with its three SRAM columns on the west
+
+The picture is drawn from the final layout of run r12.

@@ -14,7 +14,7 @@ the two handle tables and the sensor, and the partition `qbank`, hardened once
 and placed four times. The specification, the port and register interface,
 the review table and the integration notes are in `doc/`.
 
-![qcache placed on its 4:3 die, with the four banks as macros (run r05)](runs/qcache_place.png)
+![qcache placed on its 4:3 die, with the four banks as macros (run r11)](runs/qcache_place.png)
 
 ## Status
 
