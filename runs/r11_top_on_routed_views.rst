@@ -43,10 +43,20 @@ minutes, to finish sooner. It is recorded in the run table as far as it got.
 
 The first pass left 10,687 markers after 43.6 minutes with 10 threads, at a
 peak of 20.7 GB. Besides M2 pin access, M3 and M4 carry spacing markers and
-shorts, and M1 shows 55 spacing markers at cell pins. At the partition's
-rate, from 5,000 markers to none in five passes, the top needs three to four
-hours of detailed routing on this machine, which a later session must start
-first.
+shorts, and M1 shows 55 spacing markers at cell pins. The second pass, run at
+a lower priority beside the partition's runs, took 80 minutes, peaked at 24.5
+GB and left 1,817 markers:
+
+::
+
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing        7     34    236      0    137      0     36      0      7      0      1
+   Short                0     41     60      0     61      0      7      0      4      0      0
+   eolKeepOut           0    402     74      0    202      0     30      0      0      0      0
+
+The top falls from pass to pass much as the partition did (4,972 to 817 in
+r12), so it converges, but at this machine's speed its detailed route takes
+three to four hours, which a later session must start first.
 
 .. image:: qcache_place.png
    :alt: the top placed, with the four banks, the two tables and the sensor

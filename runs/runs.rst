@@ -151,7 +151,8 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - 0
      - -3.8
      - 0
-     - 10,687 markers after the first pass (43.6 min, 10 threads)
+     - 10,687 markers after the first pass (43.6 min, 10 threads), 1,817
+       after the second
      - 17,057 placed, 67.0%; 683 hold buffers
    * - r12
      - 0566bb2
