@@ -18,7 +18,7 @@ final-qcache: build/qcache/6_final.odb build/qcache/6_final.gds
 # Scan chains
 build/qcache/stamps/scan.md5: build/qcache/4_place.odb $(QCACHE_CONFIG) flow/qcache/scan_stitch.tcl FORCE
 	$(stamp)
-build/qcache/5_scan.odb: build/qcache/stamps/scan.md5
+build/qcache/5_scan.odb build/qcache/reports/scan_chains.txt &: build/qcache/stamps/scan.md5
 	$(call run_stage,qcache,5_scan,$(OPENROAD_TOP) flow/qcache/scan_stitch.tcl)
 
 # Clock trees and repair
@@ -44,7 +44,8 @@ build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
 build/qcache/stamps/final.md5: build/qcache/5_2_route.odb build/qbank/6_final.gds $(QCACHE_SDC) $(QCACHE_BACKEND) \
 	flow/qcache/finish.tcl FORCE
 	$(stamp)
-build/qcache/6_final.odb build/qcache/6_final.def build/qcache/6_final.v build/qcache/6_final.gds &: \
+build/qcache/6_final.odb build/qcache/6_final.def build/qcache/6_final.v build/qcache/6_final.spef \
+	build/qcache/6_final.gds &: \
 	build/qcache/stamps/final.md5
 	$(call run_stage,qcache,6_final,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/qcache/finish.tcl)
 
@@ -53,6 +54,7 @@ signoff-qcache: build/qcache/6_final.odb build/qcache/6_final.gds build/qcache/1
 	signoff run signoff/qcache.toml --out build/signoff/qcache
 
 # Flat timing across both levels in both modes
-flat-timing-qcache: build/qcache/6_final.v build/qbank/6_final.v
+flat-timing-qcache: build/qcache/6_final.v build/qcache/6_final.spef build/qbank/6_final.v build/qbank/6_final.spef
+	@mkdir -p build/qcache/logs build/qcache/reports
 	MODE=func sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee build/qcache/logs/flat_timing_func.log
 	MODE=shift sta -no_init -exit scripts/flat_timing.tcl 2>&1 | tee build/qcache/logs/flat_timing_shift.log
