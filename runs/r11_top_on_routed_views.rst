@@ -54,9 +54,11 @@ GB and left 1,817 markers:
    Short                0     41     60      0     61      0      7      0      4      0      0
    eolKeepOut           0    402     74      0    202      0     30      0      0      0      0
 
-The top falls from pass to pass much as the partition did (4,972 to 817 in
-r12), so it converges, but at this machine's speed its detailed route takes
-three to four hours, which a later session must start first.
+The third pass took 44 minutes at 25.2 GB and left 1,468 markers, mostly M3
+and M4 spacing and M2 end-of-line rules. The top falls from pass to pass as
+the partition did (4,972, 817, 686, then 37 in r12), so it converges, but at
+this machine's speed its detailed route takes three to four hours, which a
+later session must start first.
 
 .. image:: qcache_place.png
    :alt: the top placed, with the four banks, the two tables and the sensor
