@@ -55,7 +55,8 @@ GB and left 1,817 markers:
    eolKeepOut           0    402     74      0    202      0     30      0      0      0      0
 
 The third pass took 44 minutes at 25.2 GB and left 1,468 markers, mostly M3
-and M4 spacing and M2 end-of-line rules. The top falls from pass to pass as
+and M4 spacing and M2 end-of-line rules. The fourth, with the machine to
+itself, took 28 minutes and left 133. The top falls from pass to pass as
 the partition did (4,972, 817, 686, then 37 in r12), so it converges, but at
 this machine's speed its detailed route takes three to four hours, which a
 later session must start first.
