@@ -56,10 +56,12 @@ GB and left 1,817 markers:
 
 The third pass took 44 minutes at 25.2 GB and left 1,468 markers, mostly M3
 and M4 spacing and M2 end-of-line rules. The fourth, with the machine to
-itself, took 28 minutes and left 133. The top falls from pass to pass as
+itself, took 28 minutes and left 133, and the fifth took 21 minutes and left
+28. The route was still running when this record was written, so no final
+stage ran. The top falls from pass to pass as
 the partition did (4,972, 817, 686, then 37 in r12), so it converges, but at
-this machine's speed its detailed route takes three to four hours, which a
-later session must start first.
+this machine's speed its detailed route takes about four hours, which a later
+session must start first.
 
 .. image:: qcache_place.png
    :alt: the top placed, with the four banks, the two tables and the sensor

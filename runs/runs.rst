@@ -152,7 +152,7 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - -3.8
      - 0
      - 10,687 markers after the first pass (43.6 min, 10 threads), 1,817
-       after the second, 1,468 after the third, 133 after the fourth
+       after the second, 1,468 after the third, 133 after the fourth, 28 after the fifth
      - 17,057 placed, 67.0%; 683 hold buffers
    * - r12
      - 0566bb2

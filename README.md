@@ -56,7 +56,7 @@ every slack and power figure is an estimate.
 | Slew | Liberty's and the SDC's limits | `qbank` 370 ps against 320 ps at three pins on a tie net | s03 |
 | Power | | `qbank` 46.3 mW (estimate) | s03 |
 | DRC, LVS | no class beyond a stock block's | `qbank` passed; top not run | s03 |
-| Routing markers | none | `qbank` none; top 133 after its fourth pass | r12, r11 |
+| Routing markers | none | `qbank` none; top 28 after its fifth pass, not finished | r12, r11 |
 
 ## Tools
 
