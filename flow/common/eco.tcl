@@ -35,6 +35,54 @@ exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
 unset ::env(ECO_EXTRACT)
 puts "$design: extracted $input after [expr {[clock seconds] - $start}] s"
 
+# Rebuild the top on the partitions' current views
+# Only a level with hardened partitions needs it: see eco_views.tcl.
+set crossing_nets {}
+if {[llength $block_libs] > 0} {
+  set ::env(ECO_VIEWS_INPUT) $input
+  set ::env(ECO_VIEWS_OUTPUT) [file rootname $output]_views.odb
+  if {[catch {exec openroad -no_init -exit $root/flow/common/eco_views.tcl >@ stdout 2>@ stderr} err]} {
+    puts "$design: ECO failed, the views rebuild stopped: $err"
+    exit 1
+  }
+  set input $::env(ECO_VIEWS_OUTPUT)
+  set channel [open [file rootname $input]_crossing.txt]
+  set crossing_nets [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+}
+
+# Measure clock pin slews at the typical corner in a child session
+# Sign-off allows 60 ps there. On each net with a pin over that, the pins
+# over 50 ps are moved to a buffer of their own, which leaves room for the
+# reroute.
+set clock_slew_signoff 60
+set clock_slew_limit 50
+proc over_signoff {lines} {
+  set over {}
+  foreach line $lines {
+    if {[lindex [split $line \t] 2] > $::clock_slew_signoff} {
+      lappend over $line
+    }
+  }
+  return $over
+}
+proc clock_slews {db spef out} {
+  global root clock_slew_limit design
+  set ::env(CLOCK_SLEW_DB) $db
+  set ::env(CLOCK_SLEW_SPEF) $spef
+  set ::env(CLOCK_SLEW_LIMIT) $clock_slew_limit
+  set ::env(CLOCK_SLEW_OUT) $out
+  if {[catch {exec openroad -no_init -exit $root/flow/common/clock_slews.tcl >@ stdout 2>@ stderr} err]} {
+    puts "$design: ECO failed, the clock slew session stopped: $err"
+    exit 1
+  }
+  set channel [open $out]
+  set lines [lsearch -all -inline -not [split [read $channel] \n] {}]
+  close $channel
+  return $lines
+}
+set clock_slews_before [clock_slews $input $spef_before $build/reports/eco_clock_slews_before.txt]
+
 # Read the routed database
 read_db $input
 set block [ord::get_db_block]
@@ -103,12 +151,78 @@ proc missed_checks {slacks} {
   return $missed
 }
 
+# Count slew and capacitance violators with the test inputs free
+# The test mode and scan enable nets are constants in each sign-off mode,
+# and repair skips a net under case analysis, but sign-off judges their
+# slew in both modes.
+set test_mode_port [get_ports -quiet test_mode]
+proc free_test_mode {} {
+  if {$::test_mode_port != ""} {
+    unset_case_analysis $::test_mode_port
+  }
+}
+proc hold_test_mode {} {
+  if {$::test_mode_port != ""} {
+    set_case_analysis 0 $::test_mode_port
+  }
+}
+proc electrical_violators {} {
+  free_test_mode
+  tee -quiet -variable report {report_check_types -max_slew -max_capacitance -violators}
+  hold_test_mode
+  return [regexp -all {VIOLATED} $report]
+}
+
+# List the ports whose net meets anything but a buffer, inverter or delay cell
+proc unbuffered_ports {block} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] {
+      lappend clock_ports [get_full_name $pin]
+    }
+  }
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports $bterm
+        break
+      }
+    }
+  }
+  return $ports
+}
+
 # Report slack before any change
 file delete $build/reports/eco_summary.txt
 read_corners $spef_before
 set before [corner_slacks]
 report_slacks "before ECO" $before
 set missed [missed_checks $before]
+set violators_before [electrical_violators]
+set ports_before [unbuffered_ports $block]
+set clock_misses_before [over_signoff $clock_slews_before]
+set channel [open $build/reports/eco_summary.txt a]
+puts $channel [format "%s before ECO: %d slew or capacitance violators, %d unbuffered ports, %d clock pins over %d ps and %d over %d ps at TT, %d nets in a partition's obstruction" \
+  $design $violators_before [llength $ports_before] [llength $clock_misses_before] $clock_slew_signoff \
+  [llength $clock_slews_before] $clock_slew_limit [llength $crossing_nets]]
+close $channel
+if {$violators_before > 0} {
+  lappend missed "$violators_before slew or capacitance violators"
+}
+if {[llength $ports_before] > 0} {
+  lappend missed "[llength $ports_before] unbuffered ports"
+}
+if {[llength $clock_misses_before] > 0} {
+  lappend missed "[llength $clock_misses_before] clock pins over $clock_slew_signoff ps"
+}
+if {[llength $crossing_nets] > 0} {
+  lappend missed "[llength $crossing_nets] nets in a partition's obstruction"
+}
 
 # Copy the database unchanged when nothing misses
 if {[llength $missed] == 0} {
@@ -153,6 +267,58 @@ set pins_before [net_pins $block]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 global_route -start_incremental
 
+# Unroute the nets that enter a partition's obstruction
+# (unroute is defined below; these nets keep their pins, so they are added
+# to the rerouted nets by name.)
+set pre_unrouted $crossing_nets
+
+# Buffer every port that meets logic
+# The scan chains' ends at the partitions and a few outputs reach their
+# ports with no buffer. The buffer sits at the port.
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm $ports_before {
+  set box [$bterm getBBox]
+  insert_buffer -net [sta::find_net [[$bterm getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name eco_port_buffer \
+    -net_name eco_port_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+}
+puts "$design: buffered [llength $ports_before] ports"
+
+# Split the clock nets with slow pins
+# The pins over the limit move to a buffer at their centre, of the size
+# that drives the net now.
+set split_nets [lmap line $clock_misses_before {lindex [split $line \t] 0}]
+set slow_pins {}
+foreach line $clock_slews_before {
+  lassign [split $line \t] net_name pin_name slew
+  if {$net_name in $split_nets} {
+    dict lappend slow_pins $net_name $pin_name
+  }
+}
+dict for {net_name pin_names} $slow_pins {
+  set pins [lmap name $pin_names {sta::find_pin $name}]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+    set x [expr {$x + $px / double($dbu)}]
+    set y [expr {$y + $py / double($dbu)}]
+  }
+  set count [llength $pins]
+  set driver [sta::net_driver_pins [sta::find_net $net_name]]
+  set cell [get_property [get_cells -of_objects $driver] ref_name]
+  if {![string match BUF* $cell]} {
+    set cell BUFx12_ASAP7_75t_L
+  }
+  insert_buffer -net [sta::find_net $net_name] -load_pins $pins -buffer_cell $cell -buffer_name eco_clock_buffer \
+    -net_name eco_clock_net -location [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+puts "$design: split [dict size $slow_pins] clock nets"
+
+# Repair slew and capacitance with the test inputs free
+free_test_mode
+repair_design -slew_margin 20 -cap_margin 10
+hold_test_mode
+
 # Repair setup where it misses, then hold
 # The margins are those of global route. Untouched nets keep their extracted
 # parasitics, and new or changed nets are estimated from the global router.
@@ -164,6 +330,25 @@ unset_case_analysis [get_ports scan_en]
 set hold_margin [expr {[info exists hold_margin] ? $hold_margin : 8}]
 unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 30
+
+# Mend the endpoints that hold repair leaves
+# repair_timing -hold can leave a few endpoints short (RSZ-0064), such as a
+# scan input whose port gained a buffer above. Each gets a delay cell in
+# front of its pin, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100 -endpoint_path_count 1 \
+                  -slack_max [expr {$hold_margin - 1}]] {
+    lappend short [get_property $path endpoint]
+  }
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach pin $short {
+    insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name eco_hold_delay -net_name eco_hold_net
+  }
+  puts "$design: hold mending round $round put a delay cell before [llength $short] pins"
+}
 set_dont_use {HB*xp67_ASAP7*}
 
 # Count new and resized cells
@@ -242,7 +427,7 @@ dict for {name pins} $pins_after {
     lappend changed_nets $name
   }
 }
-set changed_nets [lsort -unique $changed_nets]
+set changed_nets [lsort -unique [concat $changed_nets $pre_unrouted]]
 puts "$design: [llength $changed_nets] changed nets, unrouted [unroute $block $changed_nets] that still had wires"
 global_route -end_incremental
 
@@ -306,6 +491,14 @@ write_spef [file rootname $output].spef
 read_corners [file rootname $output].spef
 set after [corner_slacks]
 report_slacks "after ECO" $after
+set violators_after [electrical_violators]
+set ports_after [unbuffered_ports $block]
+set clock_slews_after [clock_slews $routed [file rootname $output].spef $build/reports/eco_clock_slews_after.txt]
+set channel [open $build/reports/eco_summary.txt a]
+puts $channel [format "%s after ECO: %d slew or capacitance violators, %d unbuffered ports, %d clock pins over %d ps and %d over %d ps at TT" \
+  $design $violators_after [llength $ports_after] [llength [over_signoff $clock_slews_after]] $clock_slew_signoff \
+  [llength $clock_slews_after] $clock_slew_limit]
+close $channel
 set summary [format "%s ECO: %d cells inserted, %d resized, %d removed, %d nets rerouted, %d routing markers, %d s" \
   $design $inserted $resized $removed [llength $changed_nets] $markers [expr {[clock seconds] - $start}]]
 set channel [open $build/reports/eco_summary.txt a]

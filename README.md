@@ -74,7 +74,7 @@ uses `rumur` from Debian's packages and installs it if it is missing.
 | `make model` | Model-checks the queue protocol and the bank pipeline (outside CI, about five minutes). |
 | `make place-qbank`, `make place-qcache` | Synthesis, floorplan, power grid and placement of a level, in `build/LEVEL/`. |
 | `make route-qbank`, `make final-qbank`, `make views-qbank` | Clock tree, routing, fill and GDS of the partition, and its views for the top. |
-| `make eco-qbank`, `make eco-qcache` | Extracts the routed level and repairs setup and hold where they miss, rerouting the changed nets; the final stage reads its database. |
+| `make eco-qbank`, `make eco-qcache` | Extracts the routed level and, where anything misses, repairs it on the routed database and reroutes the changed nets: setup and hold (with a delay cell before any pin that hold repair leaves), slew and capacitance with `test_mode` freed, ports that meet logic without a buffer, and clock pins over 60 ps at TT (their net is split). At the top it first reads the routed layout back over the partition's current views. The final stage reads its database. |
 | `make scan-shift-qbank`, `make scan-shift-qcache` | Shifts a pattern through every chain of a level's final netlist and checks it at `scan_out`. |
 | `make targets-qbank`, `make targets-qcache` | Measures the targets that `signoff` does not judge (utilization, SLVT share, aspect, channels, `VDD_SNS`, clock skew and insertion) on the final layout. |
 | `make four-state` | Simulates the top in Icarus from an unknown state and fails if a control output is unknown after reset. |
