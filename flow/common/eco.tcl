@@ -173,29 +173,8 @@ proc electrical_violators {} {
   return [regexp -all {VIOLATED} $report]
 }
 
-# List the ports whose net meets anything but a buffer, inverter or delay cell
-proc unbuffered_ports {block} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach pin [get_property $clock sources] {
-      lappend clock_ports [get_full_name $pin]
-    }
-  }
-  set ports {}
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net == "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend ports $bterm
-        break
-      }
-    }
-  }
-  return $ports
-}
+# List the ports that meet logic without a buffer
+source $root/flow/common/ports.tcl
 
 # Report slack before any change
 file delete $build/reports/eco_summary.txt
@@ -227,7 +206,7 @@ if {[llength $crossing_nets] > 0} {
 # Copy the database unchanged when nothing misses
 if {[llength $missed] == 0} {
   file copy -force $input $output
-  puts "$design: no setup or hold miss, wrote $output unchanged"
+  puts "$design: nothing misses, wrote $output unchanged"
   exit 0
 }
 puts "$design: misses [join $missed {, }], starting the ECO"
@@ -276,11 +255,7 @@ set pre_unrouted $crossing_nets
 # The scan chains' ends at the partitions and a few outputs reach their
 # ports with no buffer. The buffer sits at the port.
 set dbu [$block getDbUnitsPerMicron]
-foreach bterm $ports_before {
-  set box [$bterm getBBox]
-  insert_buffer -net [sta::find_net [[$bterm getNet] getName]] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name eco_port_buffer \
-    -net_name eco_port_net -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-}
+buffer_port_nets $block $ports_before eco_port
 puts "$design: buffered [llength $ports_before] ports"
 
 # Split the clock nets with slow pins

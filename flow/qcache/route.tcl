@@ -42,9 +42,23 @@ if {$step == "global"} {
   global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
   puts "$design: global route done after [expr {[clock seconds] - $start}] s"
 
+  # Buffer the ports that meet logic
+  # Scan stitching after placement joins two scan inputs to a flop as well as
+  # to their port buffers, and the partitions drive 16 scan outputs directly
+  # (run r14, sign-off run s05).
+  source $root/flow/common/ports.tcl
+  set ports [unbuffered_ports [ord::get_db_block]]
+  buffer_port_nets [ord::get_db_block] $ports grt_port
+  puts "$design: buffered [llength $ports] ports"
+
   # Repair slew and capacitance on routed estimates
+  # test_mode is held by case analysis in the constraints, and repair leaves
+  # a held net alone, but sign-off judges its slew in both modes: its port
+  # net reached 797 ps in run r14. The margins leave room for extraction.
   estimate_parasitics -global_routing
-  repair_design
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
