@@ -206,6 +206,8 @@ if {[llength $crossing_nets] > 0} {
 # Copy the database unchanged when nothing misses
 if {[llength $missed] == 0} {
   file copy -force $input $output
+  # The copy keeps the input's time, which make would read as out of date.
+  file mtime $output [clock seconds]
   puts "$design: nothing misses, wrote $output unchanged"
   exit 0
 }
@@ -307,23 +309,8 @@ unset_dont_use {HB*xp67_ASAP7*}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 30
 
 # Mend the endpoints that hold repair leaves
-# repair_timing -hold can leave a few endpoints short (RSZ-0064), such as a
-# scan input whose port gained a buffer above. Each gets a delay cell in
-# front of its pin, for up to three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-  set short {}
-  foreach path [find_timing_paths -path_delay min -scenes FF -group_path_count 100 -endpoint_path_count 1 \
-                  -slack_max [expr {$hold_margin - 1}]] {
-    lappend short [get_property $path endpoint]
-  }
-  if {[llength $short] == 0} {
-    break
-  }
-  foreach pin $short {
-    insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name eco_hold_delay -net_name eco_hold_net
-  }
-  puts "$design: hold mending round $round put a delay cell before [llength $short] pins"
-}
+source $root/flow/common/hold_mend.tcl
+mend_hold FF $hold_margin eco_hold
 set_dont_use {HB*xp67_ASAP7*}
 
 # Count new and resized cells

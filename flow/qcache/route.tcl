@@ -38,18 +38,20 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-$top_routing_layer 0.25
 
 if {$step == "global"} {
-  # Route globally
-  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
-  puts "$design: global route done after [expr {[clock seconds] - $start}] s"
-
   # Buffer the ports that meet logic
   # Scan stitching after placement joins two scan inputs to a flop as well as
   # to their port buffers, and the partitions drive 16 scan outputs directly
-  # (run r14, sign-off run s05).
+  # (run r14, sign-off run s05). The buffers go in before global routing,
+  # since repair on routed estimates crashes on a net without a route.
   source $root/flow/common/ports.tcl
   set ports [unbuffered_ports [ord::get_db_block]]
   buffer_port_nets [ord::get_db_block] $ports grt_port
+  detailed_placement
   puts "$design: buffered [llength $ports] ports"
+
+  # Route globally
+  global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+  puts "$design: global route done after [expr {[clock seconds] - $start}] s"
 
   # Repair slew and capacitance on routed estimates
   # test_mode is held by case analysis in the constraints, and repair leaves
@@ -79,6 +81,8 @@ if {$step == "global"} {
   unset_case_analysis [get_ports scan_en]
   unset_dont_use {HB*xp67_ASAP7*}
   repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_percent 30
+  source $root/flow/common/hold_mend.tcl
+  mend_hold FF $hold_margin grt_hold
   set_dont_use {HB*xp67_ASAP7*}
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
