@@ -395,7 +395,10 @@ global_route -end_incremental
 
 # Route in detail
 # The router can stop on a pin without access point (DRT-1231) on a net
-# that was not changed. That net is unrouted too and the route is run again.
+# that was not changed. That net is unrouted too and the route is run again,
+# from the wires that the stopped attempt left. On the top (run e02) it
+# stopped at the start of the first attempt and in the third pass of the
+# second, so up to six attempts are allowed.
 proc pin_net {block pin} {
   set slash [string last / $pin]
   set inst_name [string range $pin 0 $slash-1]
@@ -417,7 +420,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_log [list detailed_route -output_drc $report -verbose 1]}]} {
     break
   }
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+  if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
     puts "$design: ECO failed, detailed route stopped in attempt $attempt"
     exit 1
   }
