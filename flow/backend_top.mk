@@ -30,7 +30,7 @@ build/qcache/5_cts.odb: build/qcache/stamps/cts.md5
 	$(call run_stage,qcache,5_cts,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/qcache/cts.tcl)
 
 # Global route and repair
-build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/qcache/route.tcl flow/common/ports.tcl flow/common/hold_mend.tcl FORCE
+build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/qcache/route.tcl flow/common/ports.tcl flow/common/hold_mend.tcl flow/common/clock_split.tcl flow/common/clock_slews.tcl FORCE
 	$(stamp)
 build/qcache/5_1_grt.odb: build/qcache/stamps/grt.md5
 	$(call run_stage,qcache,5_1_grt,SDC=$(QCACHE_SDC) STEP=global $(OPENROAD_TOP) flow/qcache/route.tcl)
@@ -43,7 +43,7 @@ build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
 
 # Timing repair on the routed top
 build/qcache/stamps/eco.md5: build/qcache/5_2_route.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \
-	flow/common/eco.tcl flow/common/ports.tcl flow/common/hold_mend.tcl flow/common/eco_views.tcl flow/common/clock_slews.tcl flow/qcache/global_connect.tcl FORCE
+	flow/common/eco.tcl flow/common/ports.tcl flow/common/hold_mend.tcl flow/common/clock_split.tcl flow/common/eco_views.tcl flow/common/clock_slews.tcl flow/qcache/global_connect.tcl FORCE
 	$(stamp)
 build/qcache/5_4_eco.odb: build/qcache/stamps/eco.md5
 	$(call run_stage,qcache,5_4_eco,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/common/eco.tcl)

@@ -1,14 +1,21 @@
 # Clock pin slews at the typical corner
 # Sign-off judges the slew at every clock pin at the typical corner. This
-# child session of the ECO reads one database and its parasitics at that
-# corner and lists each clock pin over the limit with its net.
-# Inputs: CLOCK_SLEW_DB, CLOCK_SLEW_SPEF, CLOCK_SLEW_LIMIT (ps), CLOCK_SLEW_OUT.
+# child session reads one database at that corner, with its extracted
+# parasitics or, before routing, with parasitics estimated from placement,
+# and lists each clock pin over the limit with its net.
+# Inputs: CLOCK_SLEW_DB, CLOCK_SLEW_SPEF (empty before routing),
+# CLOCK_SLEW_LIMIT (ps), CLOCK_SLEW_OUT.
 set ::env(CORNER) TT
 source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(CLOCK_SLEW_DB)
 set ::clock_tree_built 1
 read_sdc $sdc
-read_spef $::env(CLOCK_SLEW_SPEF)
+if {$::env(CLOCK_SLEW_SPEF) != ""} {
+  read_spef $::env(CLOCK_SLEW_SPEF)
+} else {
+  source $root/flow/common/parasitics.tcl
+  estimate_parasitics -placement
+}
 set limit $::env(CLOCK_SLEW_LIMIT)
 set lines {}
 set worst 0

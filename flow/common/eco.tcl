@@ -52,36 +52,10 @@ if {[llength $block_libs] > 0} {
 }
 
 # Measure clock pin slews at the typical corner in a child session
-# Sign-off allows 60 ps there. On each net with a pin over that, the pins
-# over 50 ps are moved to a buffer of their own, which leaves room for the
-# reroute.
+source $root/flow/common/clock_split.tcl
 set clock_slew_signoff 60
 set clock_slew_limit 50
-proc over_signoff {lines} {
-  set over {}
-  foreach line $lines {
-    if {[lindex [split $line \t] 2] > $::clock_slew_signoff} {
-      lappend over $line
-    }
-  }
-  return $over
-}
-proc clock_slews {db spef out} {
-  global root clock_slew_limit design
-  set ::env(CLOCK_SLEW_DB) $db
-  set ::env(CLOCK_SLEW_SPEF) $spef
-  set ::env(CLOCK_SLEW_LIMIT) $clock_slew_limit
-  set ::env(CLOCK_SLEW_OUT) $out
-  if {[catch {exec openroad -no_init -exit $root/flow/common/clock_slews.tcl >@ stdout 2>@ stderr} err]} {
-    puts "$design: ECO failed, the clock slew session stopped: $err"
-    exit 1
-  }
-  set channel [open $out]
-  set lines [lsearch -all -inline -not [split [read $channel] \n] {}]
-  close $channel
-  return $lines
-}
-set clock_slews_before [clock_slews $input $spef_before $build/reports/eco_clock_slews_before.txt]
+set clock_slews_before [clock_slews $input $spef_before $build/reports/eco_clock_slews_before.txt $clock_slew_limit]
 
 # Read the routed database
 read_db $input
@@ -184,7 +158,7 @@ report_slacks "before ECO" $before
 set missed [missed_checks $before]
 set violators_before [electrical_violators]
 set ports_before [unbuffered_ports $block]
-set clock_misses_before [over_signoff $clock_slews_before]
+set clock_misses_before [slews_over $clock_slews_before $clock_slew_signoff]
 set channel [open $build/reports/eco_summary.txt a]
 puts $channel [format "%s before ECO: %d slew or capacitance violators, %d unbuffered ports, %d clock pins over %d ps and %d over %d ps at TT, %d nets in a partition's obstruction" \
   $design $violators_before [llength $ports_before] [llength $clock_misses_before] $clock_slew_signoff \
@@ -261,35 +235,8 @@ buffer_port_nets $block $ports_before eco_port
 puts "$design: buffered [llength $ports_before] ports"
 
 # Split the clock nets with slow pins
-# The pins over the limit move to a buffer at their centre, of the size
-# that drives the net now.
-set split_nets [lmap line $clock_misses_before {lindex [split $line \t] 0}]
-set slow_pins {}
-foreach line $clock_slews_before {
-  lassign [split $line \t] net_name pin_name slew
-  if {$net_name in $split_nets} {
-    dict lappend slow_pins $net_name $pin_name
-  }
-}
-dict for {net_name pin_names} $slow_pins {
-  set pins [lmap name $pin_names {sta::find_pin $name}]
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
-    set x [expr {$x + $px / double($dbu)}]
-    set y [expr {$y + $py / double($dbu)}]
-  }
-  set count [llength $pins]
-  set driver [sta::net_driver_pins [sta::find_net $net_name]]
-  set cell [get_property [get_cells -of_objects $driver] ref_name]
-  if {![string match BUF* $cell]} {
-    set cell BUFx12_ASAP7_75t_L
-  }
-  insert_buffer -net [sta::find_net $net_name] -load_pins $pins -buffer_cell $cell -buffer_name eco_clock_buffer \
-    -net_name eco_clock_net -location [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-puts "$design: split [dict size $slow_pins] clock nets"
+set split [split_clock_nets $clock_slews_before $clock_slew_signoff eco_clock]
+puts "$design: split $split clock nets"
 
 # Repair slew and capacitance with the test inputs free
 free_test_mode
@@ -458,10 +405,10 @@ set after [corner_slacks]
 report_slacks "after ECO" $after
 set violators_after [electrical_violators]
 set ports_after [unbuffered_ports $block]
-set clock_slews_after [clock_slews $routed [file rootname $output].spef $build/reports/eco_clock_slews_after.txt]
+set clock_slews_after [clock_slews $routed [file rootname $output].spef $build/reports/eco_clock_slews_after.txt $clock_slew_limit]
 set channel [open $build/reports/eco_summary.txt a]
 puts $channel [format "%s after ECO: %d slew or capacitance violators, %d unbuffered ports, %d clock pins over %d ps and %d over %d ps at TT" \
-  $design $violators_after [llength $ports_after] [llength [over_signoff $clock_slews_after]] $clock_slew_signoff \
+  $design $violators_after [llength $ports_after] [llength [slews_over $clock_slews_after $clock_slew_signoff]] $clock_slew_signoff \
   [llength $clock_slews_after] $clock_slew_limit]
 close $channel
 set summary [format "%s ECO: %d cells inserted, %d resized, %d removed, %d nets rerouted, %d routing markers, %d s" \

@@ -38,6 +38,18 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4-$top_routing_layer 0.25
 
 if {$step == "global"} {
+  # Split the clock nets with pins over the slew limit at TT
+  # Sign-off allows 60 ps at TT; 27 pins on 9 nets were over it after
+  # extraction in run r14, up to 123 ps, on leaf nets whose registers lie
+  # apart. On estimates from placement, nets with a pin over 50 ps are split.
+  # One round took the worst estimate from 103.5 to 65.4 ps after global
+  # route (run r15); a second round, measured before legalization, changed
+  # nothing there. The ECO stage splits what extraction still finds.
+  source $root/flow/common/clock_split.tcl
+  set slews [clock_slews $build/5_cts.odb "" $build/reports/grt_clock_slews.txt 45]
+  set split [split_clock_nets $slews 50 grt_clock]
+  puts "$design: split $split clock nets"
+
   # Buffer the ports that meet logic
   # Scan stitching after placement joins two scan inputs to a flop as well as
   # to their port buffers, and the partitions drive 16 scan outputs directly
