@@ -30,8 +30,16 @@ Three attempts, each on the commit's own flow:
        margin (``flow/common/hold_mend.tcl``)
      - setup -5.8 ps at SS, hold +8.0 ps at FF, 893 hold buffers, no
        overflow (M3 22.9% at most), 418,599 um
+   * - ec85842
+     - clock nets with a pin over 50 ps at TT on placement estimates split
+       before global routing (``flow/common/clock_split.tcl``, child session
+       at TT)
+     - 30 clock pins over 45 ps at TT before (worst 103.5 ps), 7 nets split,
+       10 over 45 ps after global route (worst 65.4 ps); setup -8.2 ps at SS,
+       hold +7.0 ps at FF, 845 hold buffers, no overflow; repeated with the
+       same figures
 
-::
+The log of the 3c317d3 attempt::
 
    qcache: buffered 19 ports
    [INFO RSZ-0034] Found 299 slew violations.
@@ -41,10 +49,18 @@ Three attempts, each on the commit's own flow:
    qcache: hold mending round 2 put a delay cell before 1 pins
    qcache at global route: setup WNS -5.8 ps TNS -5.8 ps at SS, hold WNS 8.0 ps TNS 0.0 ps at FF, 893 hold buffers, 764 s
 
+A second round of splitting, measured on the database before legalization,
+left the same 65.4 ps after global route and was taken out again. The pin
+at 65.4 ps is ``u_request_crossbar/g_bank[3].valid``, alone on the buffer
+that the split put in; the two bank clock nets, which each drive two banks
+from the channel between them, stay at 50.5 to 50.8 ps on estimates.
+
 Run r14 had -25.4 ps setup and -1.8 ps hold at the same stage, and its
 extracted layout lost another 6 ps of hold. Placement gave +113.6 ps
 (17,123 cells) and the tree +41.1 ps setup and -2.1 ps hold. Synthesis to
 global route took 25 minutes at 4 threads.
 
-Clock pin slews at TT are not measured before detailed routing; the ECO stage
-splits the nets whose pins exceed 60 ps (see the record of e02).
+The ECO stage splits the nets whose pins still exceed 60 ps at TT after
+extraction (see the record of e02). The database of the last attempt is
+the input of run r16, the top's full detailed route at 14 threads outside
+the main build.

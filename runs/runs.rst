@@ -253,6 +253,42 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - routing, DRC and LVS passed
      - 17 min at eight jobs
 
+   * - r15
+     - 294f448 to ec85842
+     - ``qcache``
+     - synthesis to global route on the r13 views, in a scratch copy at 4
+       threads: port buffers, slew repair with ``test_mode`` freed, hold
+       mending, clock net splits
+     - -8.2 at global route
+     - -8.2
+     - +7.0
+     - none
+     - not run
+     - 17,123 placed, 845 hold buffers
+   * - e02
+     - dbb96af
+     - ``qcache``
+     - ECO on the r14 route in the main build: views refresh, 19 port
+       buffers, 9 clock splits, 130 slew buffers, 43 hold cells; reroute
+       stopped by DRT-1231 in its third attempt after 3 h 44 min
+     - 
+     - 
+     - at least +7 estimated before the reroute (the mending bound)
+     - 
+     - 2,486 markers when it stopped
+     - 201 cells added, 27 resized
+   * - r16
+     - ec85842
+     - ``qcache``
+     - detailed route of the r15 database at 14 threads, outside the main
+       build
+     - 
+     - 
+     - 
+     - 
+     - running when this was written
+     - 
+
 Records
 -------
 
@@ -269,6 +305,8 @@ Records
    r13_partition_signoff
    e01_timing_eco
    r14_top_route
+   r15_top_global_route
+   e02_top_eco
    rtl_freeze
    bench_and_mutants
    target_scripts

@@ -25,12 +25,17 @@ off: its whole `signoff run` (s04, on the layout of run r13) gave SIGNOFF
 PASS, with timing in both modes at SS, TT and FF on extracted parasitics,
 static IR drop, electrical limits, routing, DRC, LVS, equivalence, crossings,
 coverage, mutants, the netlist bench and gate-level simulation. The top
-routed with no marker (run r14), and its extracted layout meets setup
-(+6.2 ps) and misses hold by 7.6 ps at one SRAM address pin. A timing ECO
-for that miss was started and not finished, so the top's whole sign-off run
-(s05) ran on the layout without it. Its misses, and those of the project's
-own checks, stand in `signoff/pending`. SRAM timing rests on the fakeram typical-only models, so
-every slack and power figure is an estimate.
+routed with no marker (run r14); its whole sign-off run (s05) failed on
+hold (-7.6 ps), slew (174 pins), 19 unbuffered ports, clock pin slew at TT
+(22 pins), the partition view that the top was built on, and levels. The
+ECO stage now repairs all of these on a routed database, but its reroute of
+the top (run e02) stopped three times on pins without access point and
+ended without a database. The top's global-route stage now makes the same
+repairs before detailed routing (run r15: setup -8.2 ps, hold +7.0 ps, no
+overflow), and the next step is the top's full route on it. The misses, and
+those of the project's own checks, stand in `signoff/pending`. SRAM timing
+rests on the fakeram typical-only models, so every slack and power figure
+is an estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -52,7 +57,7 @@ every slack and power figure is an estimate.
 | Clock skew, insertion | 111 ps; 333 ps partition, 556 ps top | `qbank` 52.0 ps and 253.2 ps at SS; `qcache` 126.9 ps (over) and 509.1 ps at SS | r13, r14 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | c01 to c04 |
 | Mutants caught | at least 85% at each level | `qbank` 93.3%, 95% in control; `qcache` 30 of 30, 20 of 20 in control | s04, m03 |
-| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 0.66%; top not measured | s04 |
+| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 0.66%; `qcache` 0.98% `VDD`, 1.05% `VSS`, 0.03% `VDD_SNS` | s04, s05 (`--only ir` after the feed point fix) |
 | Slew | Liberty's and the SDC's limits | `qbank` met, worst 300.5 ps against 320 ps; `qcache` 174 pins over, worst 797 ps on the `test_mode` net | s04, s05 |
 | Power | | `qbank` 46.3 mW (estimate) | s04 |
 | DRC, LVS | no class beyond a stock block's | `qbank` passed; `qcache` LVS passed | s04, s05 |
@@ -74,7 +79,7 @@ uses `rumur` from Debian's packages and installs it if it is missing.
 | `make model` | Model-checks the queue protocol and the bank pipeline (outside CI, about five minutes). |
 | `make place-qbank`, `make place-qcache` | Synthesis, floorplan, power grid and placement of a level, in `build/LEVEL/`. |
 | `make route-qbank`, `make final-qbank`, `make views-qbank` | Clock tree, routing, fill and GDS of the partition, and its views for the top. |
-| `make eco-qbank`, `make eco-qcache` | Extracts the routed level and, where anything misses, repairs it on the routed database and reroutes the changed nets: setup and hold (with a delay cell before any pin that hold repair leaves), slew and capacitance with `test_mode` freed, ports that meet logic without a buffer, and clock pins over 60 ps at TT (their net is split). At the top it first reads the routed layout back over the partition's current views. The final stage reads its database. |
+| `make eco-qbank`, `make eco-qcache` | Extracts the routed level and, where anything misses, repairs it on the routed database and reroutes the changed nets: setup and hold (with a delay cell before any pin that hold repair leaves), slew and capacitance with `test_mode` freed, ports that meet logic without a buffer, and clock pins over 60 ps at TT (their net is split). At the top it first reads the routed layout back over the partition's current views; its reroute covers the whole die and takes about as long as a full route (run e02). The final stage reads its database. |
 | `make scan-shift-qbank`, `make scan-shift-qcache` | Shifts a pattern through every chain of a level's final netlist and checks it at `scan_out`. |
 | `make targets-qbank`, `make targets-qcache` | Measures the targets that `signoff` does not judge (utilization, SLVT share, aspect, channels, `VDD_SNS`, clock skew and insertion) on the final layout. |
 | `make four-state` | Simulates the top in Icarus from an unknown state and fails if a control output is unknown after reset. |
