@@ -75,14 +75,16 @@ What this shows:
   takes 30 to 40 minutes at 10 threads.
 * A restart does not resume: its first pass tore the layout up again (5,521
   markers from a start of about 1,300).
-* The stops fall on ``SI`` and ``SE`` pins of SDFHx1 flops that the ECO did
-  not touch. Whether a new cell placed beside each of them took their access
-  is not known: the database after the edits was not kept. The stage now
-  allows six attempts (commit 7d5fcd9), which does not remove the cause.
+* The stops fall on ``SI`` and ``SE`` pins of SDFHx1 (LVT) flops that the
+  ECO did not touch. The ECO's edits came out the same at 1 thread as at 10
+  (201 cells, 27 resizes, 489 nets), so they were made again up to detailed
+  placement and that database was kept: none of the three flops has a new
+  cell within 0.3 um of it in its row or the rows beside, so no new
+  neighbour took their access. The cause is not known. The stage
+  now allows six attempts (commit 7d5fcd9), which does not remove it.
 
 So the top's ECO cannot serve as the routine last step. The top's global
 route now carries the same repairs before detailed routing (run r15), and a
 full route of the top on that database was started at 14 threads outside the
-main build (run r16). The ECO should then find little or nothing; if it must
-reroute, new cells need room beside existing flops (placement padding), which
-has not been tried.
+main build (run r16). The ECO should then find little or nothing to repair,
+and copy the database.
