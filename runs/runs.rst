@@ -286,7 +286,9 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - 
      - 
      - 
-     - running when this was written
+     - 11,802 / 1,973 / 1,417 markers after its first three passes (24
+       to 30 min each; r14: 11,046 / 2,338 / 1,634), still running when
+       this was written
      - 
 
 Records
