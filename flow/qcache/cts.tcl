@@ -227,20 +227,24 @@ while {$lateness > 15.0 && $count < 30} {
 puts [format "%s: %d delay buffers at the register root, banks %.1f ps after the register tree" $design $count $lateness]
 
 # Make up early bank pins
-set bank_target [expr {[mean_clock_arrival core_clk SS] - $insertion}]
-foreach iterm $bank_pins {
-  set name [[$iterm getInst] getName]/clk
-  set count 0
-  while {$bank_target - [pin_arrival $name] > 15.0 && $count < 20} {
-    lassign [pin_center $iterm] x y
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
-      -location [list $x $y] -buffer_name [[$iterm getInst] getName]_clock_delay_$count
-    estimate_parasitics -placement
-    incr count
+proc make_up_banks {bank_pins insertion prefix} {
+  global design
+  set bank_target [expr {[mean_clock_arrival core_clk SS] - $insertion}]
+  foreach iterm $bank_pins {
+    set name [[$iterm getInst] getName]/clk
+    set count 0
+    while {$bank_target - [pin_arrival $name] > 15.0 && $count < 20} {
+      lassign [pin_center $iterm] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
+        -location [list $x $y] -buffer_name [[$iterm getInst] getName]_${prefix}_$count
+      estimate_parasitics -placement
+      incr count
+    }
+    puts [format "%s: %s arrives at %.1f ps against %.1f ps after %d delay buffers" $design $name \
+      [pin_arrival $name] $bank_target $count]
   }
-  puts [format "%s: %s arrives at %.1f ps against %.1f ps after %d delay buffers" $design $name \
-    [pin_arrival $name] $bank_target $count]
 }
+make_up_banks $bank_pins $insertion clock_delay
 detailed_placement
 estimate_parasitics -placement
 
@@ -258,6 +262,20 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 puts "$design: repair_design done after [expr {[clock seconds] - $start}] s"
+
+# Balance the branches of the register tree
+# See branches.tcl. The window is 80 ps on placement estimates: 60 ps put in
+# 106 delay buffers and cost 36 ps of setup at global route (run r19), 80 ps
+# put in 11 (run r18).
+source $root/flow/qcache/branches.tcl
+set delayed [balance_branches 80.0 4 branch_clock_delay {} {estimate_parasitics -placement}]
+puts "$design: $delayed branch delay buffers"
+detailed_placement
+estimate_parasitics -placement
+make_up_banks $bank_pins $insertion branch_delay
+detailed_placement
+estimate_parasitics -placement
+puts "$design: branches balanced after [expr {[clock seconds] - $start}] s"
 
 # Repair setup at the slow corner
 # Scan enable is held off for setup, or its shift paths at the functional

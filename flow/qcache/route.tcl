@@ -77,6 +77,23 @@ if {$step == "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
 
+  # Balance the register tree's branches again on routed estimates
+  # See branches.tcl. Placement estimates misjudge the gated branches whose
+  # registers lie apart: a gate that the tree stage delayed in run r20 had
+  # the latest registers of all at global route, 45 ps later than without
+  # the delay (run r18). Routed estimates track extraction: when run r17
+  # routed the database of run r15, every register arrived 37 to 71 ps
+  # earlier in the final stage's extraction than at global route, and 15 of
+  # the 20 latest registers were the same.
+  source $root/flow/qcache/branches.tcl
+  estimate_parasitics -global_routing
+  set delayed [balance_branches 90.0 3 grt_branch_delay {global_route -start_incremental} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }]
+  puts "$design: $delayed branch delay buffers on routed estimates"
+
   # Repair setup, then hold at the fast corner
   # Scan enable is held off for setup and freed for hold, as after the tree.
   estimate_parasitics -global_routing
