@@ -287,9 +287,77 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - 
      - 
      - 11,802 / 1,973 / 1,417 markers after its first three passes (24
-       to 30 min each; r14: 11,046 / 2,338 / 1,634), still running when
-       this was written
+       to 30 min each; r14: 11,046 / 2,338 / 1,634); ended in its fourth
+       pass without a database, and r17 repeated it
      - 
+   * - r17
+     - 8bc0978
+     - ``qcache``
+     - detailed route of the r15 database in the main build at 14 threads
+       (2 h 50 min); ECO stage stopped in its second reroute after
+       DRT-1231; final stage on the route without the ECO's edits
+     - +4.2 extracted (-13.1 in sign-off)
+     - 0
+     - -9.8 extracted at FF (-12.5 at SS in sign-off)
+     - none reported
+     - 0 router markers after 8 passes
+     - 19,513 routed
+   * - s07
+     - 8bc0978
+     - ``qcache``
+     - whole ``signoff run --record -j 11`` on r17 without its ECO (35 min);
+       FAIL on ir and on two stale pending rows (macros, levels); open
+       slack, clocks, electrical
+     - -13.1
+     - 
+     - -12.5 at SS
+     - 
+     - routing, DRC (165 of 825 windows) and LVS passed; IR 4.94% VDD,
+       5.95% VSS
+     - power 206.3 mW with the banks (estimate)
+   * - r18
+     - working copy before ef06840
+     - ``qcache``
+     - tree and global route from r15's scan database at one thread, branch
+       window 80 ps at the tree stage
+     - -3.7 at global route
+     - -3.7
+     - +2.5
+     - none
+     - not run
+     - 11 branch delay buffers; skew 130.9 ps estimated
+   * - r19
+     - working copy before ef06840
+     - ``qcache``
+     - as r18 with a 60 ps window
+     - -35.8 at global route
+     - -132.3
+     - +0.4
+     - none
+     - not run
+     - 106 branch delay buffers; skew 115.4 ps estimated
+   * - r20
+     - working copy before ef06840
+     - ``qcache``
+     - as r18 with a 70 ps window
+     - +10.7 at global route
+     - 0
+     - +2.1
+     - none
+     - not run
+     - 23 branch delay buffers; skew 140.9 ps estimated
+   * - r21
+     - ef06840
+     - ``qcache``
+     - r18's tree, then a 90 ps window again on routed estimates at global
+       route; repeated on the committed code with the same figures
+     - +6.9 at global route
+     - 0
+     - +2.5
+     - none
+     - not run
+     - 11 + 80 branch delay buffers, 796 hold buffers; skew 102.0 ps
+       estimated
 
 Records
 -------
@@ -309,6 +377,8 @@ Records
    r14_top_route
    r15_top_global_route
    e02_top_eco
+   r17_top_route
+   r18_r21_branch_balance
    rtl_freeze
    bench_and_mutants
    target_scripts

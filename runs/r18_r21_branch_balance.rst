@@ -1,0 +1,120 @@
+Top clock skew: balancing the register tree's branches (runs r18 to r21)
+======================================================================
+
+The top's ``core_clk`` skew missed its target on the routed layout of run
+r14: 126.9 ps at SS against 111 ps (``scripts/targets/clock_tree.tcl``),
+from ``u_config`` at 382 ps to the gated address-space registers at 509 ps.
+Runs r18 to r21 judged a fix at the tree and global-route stages, in a
+scratch copy of the checkout at one thread, starting from the scan-stitched
+database of run r15 (the same netlist, floorplan and placement). None was
+routed in detail.
+
+Where the spread comes from
+---------------------------
+
+The clock-tree target script, with ``SPEF=global_route``, read the r15
+database at global route: skew 152.2 ps, insertion 580.9 ps. Grouped by
+the branch that clocks them (a clock gate, or the tree buffer that drives
+the registers directly), the registers of one gate arrive within 5 to
+60 ps of each other, but the gates' own clock pins arrive from 321 to
+430 ps. The tree builder balances a clock gate as one sink, whatever the
+registers behind it, so a gate with a short tree below it leaves its
+registers early. After the tree stage, on placement estimates, the earliest
+registers were those of ``u_config``'s capture gate (391 ps against a
+median of 458 ps) and the latest eight ungated registers of the south-east
+crossbar and response queue and the two SRAM clock pins (494 to 514 ps).
+At global route the latest were the address-space registers behind
+``g_core[42]`` (575 ps), whose 16 registers hang on a two-level tree in the
+densest bins.
+
+The fix
+-------
+
+``flow/qcache/branches.tcl`` (``balance_branches``) puts a BUFx4 delay
+buffer at the input of every branch whose earliest register is more than a
+window ahead of the latest register of all, round by round, as long as the
+branch's own latest register stays 25 ps clear of that latest. The banks
+are left to their trunk, whose pins are balanced again afterwards. It runs
+in the tree stage after ``repair_design`` on placement estimates, and in
+the global-route stage after slew repair on routed estimates, with an
+incremental global route after each round. The arrivals it reads are the
+session's late ones at SS, with the 5% derate.
+
+.. list-table:: Tree stage, then global route; skew and insertion from the clock-tree target script on global-route estimates
+   :header-rows: 1
+
+   * - Run
+     - Window, tree stage / global route
+     - Delay buffers
+     - Setup after the tree (ps)
+     - At global route: setup / hold (ps), hold buffers
+     - Skew (ps)
+     - Insertion (ps)
+   * - r15
+     - none / none
+     - 0
+     - +41.1
+     - -8.2 / +7.0, 845
+     - 152.2
+     - 580.9
+   * - r18
+     - 80 / none
+     - 11
+     - +44.4
+     - -3.7 / +2.5, 863
+     - 130.9
+     - 575.3
+   * - r19
+     - 60 / none
+     - 106
+     - +28.4
+     - -35.8 / +0.4, 866
+     - 115.4
+     - 577.4
+   * - r20
+     - 70 / none
+     - 23
+     - +28.4
+     - +10.7 / +2.1, 764
+     - 140.9
+     - 605.0
+   * - r21
+     - 80 / 90
+     - 11 + 80
+     - +44.4
+     - +6.9 / +2.5, 796
+     - 102.0
+     - 575.3
+
+The log of r21's global-route stage::
+
+   qcache: branch round 0, 5442 registers on 189 branches, 481.5 to 604.1 ps, median 521.1 ps at SS
+   qcache: branch round 1, 5442 registers on 189 branches, 508.7 to 604.1 ps, median 529.5 ps at SS
+   qcache: branch round 2, 5442 registers on 189 branches, 512.8 to 604.1 ps, median 531.6 ps at SS
+   qcache: 80 branch delay buffers on routed estimates
+   qcache at global route: setup WNS 6.9 ps TNS 0.0 ps at SS, hold WNS 2.5 ps TNS 0.0 ps at FF, 796 hold buffers, 783 s
+
+Reading
+-------
+
+- Placement estimates misjudge the gated branches whose registers lie
+  apart. In r20 the tree stage delayed ``g_port[1].u_lookup``'s check gate,
+  whose 94 registers lie up to 37 um from it; at global route its last
+  tree level took 57 ps and its registers came out latest of all, at
+  605 ps. Balancing again on routed estimates (r21) is what brought the
+  skew under the target.
+- A narrow window at the tree stage (r19) delays most branches and costs
+  setup on the paths they launch: the lookup's ``lookup_asid`` registers
+  missed by 35.8 ps at global route.
+- The latest registers are left as they are, so insertion does not grow;
+  it stays over 556 ps on global-route estimates in every run, as in r15,
+  whose route (run r17) measured 512.6 ps after extraction.
+- Run r17 routed r15's database: its final extraction read 125.3 ps of
+  skew where global route had read 152.2 ps, every register 37 to 71 ps
+  earlier, and 15 of the 20 latest registers the same. If r21 shrinks the
+  same way, its 102.0 ps would route under the target; that is an
+  estimate. Extracted figures come only from a routed run on this flow,
+  which has not been made.
+- The two sign-off misses of r17's timing lie on the tree's spread too: the
+  setup miss is captured behind an early lookup gate, and the hold misses
+  are scan inputs into late registers (see the record of r17).

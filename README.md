@@ -25,43 +25,47 @@ off: its whole `signoff run` (s04, on the layout of run r13) gave SIGNOFF
 PASS, with timing in both modes at SS, TT and FF on extracted parasitics,
 static IR drop, electrical limits, routing, DRC, LVS, equivalence, crossings,
 coverage, mutants, the netlist bench and gate-level simulation. The top
-routed with no marker (run r14); its whole sign-off run (s05) failed on
-hold (-7.6 ps), slew (174 pins), 19 unbuffered ports, clock pin slew at TT
-(22 pins), the partition view that the top was built on, and levels. The
-ECO stage now repairs all of these on a routed database, but its reroute of
-the top (run e02) stopped three times on pins without access point and
-ended without a database. The top's global-route stage now makes the same
-repairs before detailed routing (run r15: setup -8.2 ps, hold +7.0 ps, no
-overflow), and the next step is the top's full route on it. The misses, and
-those of the project's own checks, stand in `signoff/pending`. SRAM timing
-rests on the fakeram typical-only models, so every slack and power figure
-is an estimate.
+routed with no marker (run r17, on the flow of commit ec85842: 2 h 50 min
+at 14 threads, with ports buffered, slew repaired and clock nets split at
+global route). Its whole sign-off run (s07) failed on static IR drop (4.94% on
+`VDD`, 5.95% on `VSS`, now that each bank counts with its own 46.31 mW) and
+left setup (-13.1 ps), hold (-12.5 ps at SS, scan inputs), 2 slew pins and
+11 clock pins at TT open; DRC on a sample, LVS, routing, the partition
+views and levels passed. The ECO stage that should mend the timing and
+slew misses reroutes the whole die and stopped on a pin without access
+point again, so s07 judged the route without its edits. The `core_clk`
+skew misses its target (125.3 ps against 111 ps); the tree and
+global-route stages now delay the early branches of the register tree
+(runs r18 to r21: 102.0 ps on routed estimates, from 152.2 ps), which is
+not yet routed. The misses, and those of the project's own checks, stand
+in `signoff/pending`. SRAM timing rests on the fakeram typical-only models,
+so every slack and power figure is an estimate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock | 900 MHz (1,111 ps) | met after extraction at both levels | s04, r14 |
+| Clock | 900 MHz (1,111 ps) | `qbank` met after extraction; `qcache` missed by 13.1 ps at one register in sign-off | s04, s07 |
 | `qbank` setup WNS at SS | 0 ps | +48.6 ps extracted, both modes | s04 |
 | `qbank` hold WNS | 0 ps | +6.6 ps extracted | s04 |
-| `qcache` setup WNS at SS | 0 ps | +6.2 ps extracted | r14 |
-| `qcache` hold WNS at FF | 0 ps | -7.6 ps extracted, one SRAM address pin; ECO not finished | r14, s05 |
+| `qcache` setup WNS at SS | 0 ps | -13.1 ps in sign-off, one lookup register | r17, s07 |
+| `qcache` hold WNS | 0 ps | -12.5 ps at SS, -8.9 ps at FF, scan inputs into bank response registers; ECO not finished | r17, s07 |
 | Throughput | 2,000 operations per 1,000 cycles | 2,000 | bench `workload` |
 | Contention-free latency | at most 15 cycles | 12 | bench `workload` |
 | Alarm to stalled issue | at most 4 cycles | 2.82 | bench `alarm` |
 | `qbank` cells | 46,000 (limit), about 9,500 planned | 9,505 synthesized, 10,365 routed | s04, r13 |
-| `qcache` own cells | 30,000 (limit), 15,000 planned | 15,926 synthesized, 19,165 routed | r14 |
+| `qcache` own cells | 30,000 (limit), 15,000 planned | 15,926 synthesized, 19,513 routed | r17 |
 | `RESP_DEPTH` | 12 to 22 | 22 | r01 |
 | Partition utilization | 56% | 56.0% placed, 57.5% routed | r13 |
 | Top aspect | about 4:3 | 1.33 (328.3 x 246.2 um) | r11 |
 | Channels between partitions | at most 12 um | 10.8 um | r11 |
-| SLVT share | at most 25% per level | 4.7% (`qbank` routed), 2.7% (`qcache` routed) | r13, r14 |
-| Clock skew, insertion | 111 ps; 333 ps partition, 556 ps top | `qbank` 52.0 ps and 253.2 ps at SS; `qcache` 126.9 ps (over) and 509.1 ps at SS | r13, r14 |
+| SLVT share | at most 25% per level | 4.7% (`qbank` routed), 2.5% (`qcache` routed) | r13, r17 |
+| Clock skew, insertion | 111 ps; 333 ps partition, 556 ps top | `qbank` 52.0 ps and 253.2 ps at SS; `qcache` 125.3 ps (over) and 512.6 ps at SS | r13, r17 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | c01 to c04 |
 | Mutants caught | at least 85% at each level | `qbank` 93.3%, 95% in control; `qcache` 30 of 30, 20 of 20 in control | s04, m03 |
-| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 0.66%; `qcache` 0.98% `VDD`, 1.05% `VSS`, 0.03% `VDD_SNS` | s04, s05 (`--only ir` after the feed point fix) |
-| Slew | Liberty's and the SDC's limits | `qbank` met, worst 300.5 ps against 320 ps; `qcache` 174 pins over, worst 797 ps on the `test_mode` net | s04, s05 |
-| Power | | `qbank` 46.3 mW (estimate) | s04 |
-| DRC, LVS | no class beyond a stock block's | `qbank` passed; `qcache` LVS passed | s04, s05 |
-| Routing markers | none | none at either level | r13, r14 |
+| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 0.66%; `qcache` 4.94% `VDD` and 5.95% `VSS` (over) with the banks' power, 0.03% `VDD_SNS` | s04, s07 |
+| Slew | Liberty's and the SDC's limits | `qbank` met, worst 300.5 ps against 320 ps; `qcache` 2 pins over, worst 341.8 ps; clock pins at TT: 11 over 60 ps, worst 137.1 ps | s04, s07 |
+| Power | | `qbank` 46.3 mW; `qcache` 206.3 mW with the banks (estimates) | s04, s07 |
+| DRC, LVS | no class beyond a stock block's | `qbank` passed; `qcache` passed (DRC on 165 of 825 windows) | s04, s07 |
+| Routing markers | none | none at either level | r13, r17 |
 
 ## Tools
 
@@ -79,7 +83,7 @@ uses `rumur` from Debian's packages and installs it if it is missing.
 | `make model` | Model-checks the queue protocol and the bank pipeline (outside CI, about five minutes). |
 | `make place-qbank`, `make place-qcache` | Synthesis, floorplan, power grid and placement of a level, in `build/LEVEL/`. |
 | `make route-qbank`, `make final-qbank`, `make views-qbank` | Clock tree, routing, fill and GDS of the partition, and its views for the top. |
-| `make eco-qbank`, `make eco-qcache` | Extracts the routed level and, where anything misses, repairs it on the routed database and reroutes the changed nets: setup and hold (with a delay cell before any pin that hold repair leaves), slew and capacitance with `test_mode` freed, ports that meet logic without a buffer, and clock pins over 60 ps at TT (their net is split). At the top it first reads the routed layout back over the partition's current views; its reroute covers the whole die and takes about as long as a full route (run e02). The final stage reads its database. |
+| `make eco-qbank`, `make eco-qcache` | Extracts the routed level and, where anything misses, repairs it on the routed database and reroutes the changed nets: setup and hold (with a delay cell before any pin that hold repair leaves), slew and capacitance with `test_mode` freed, ports that meet logic without a buffer, and clock pins over 60 ps at TT (their net is split). At the top it first reads the routed layout back over the partition's current views; its reroute covers the whole die, takes about as long as a full route and has stopped on pins without access point (runs e02, r17). The final stage reads its database. |
 | `make scan-shift-qbank`, `make scan-shift-qcache` | Shifts a pattern through every chain of a level's final netlist and checks it at `scan_out`. |
 | `make targets-qbank`, `make targets-qcache` | Measures the targets that `signoff` does not judge (utilization, SLVT share, aspect, channels, `VDD_SNS`, clock skew and insertion) on the final layout. |
 | `make four-state` | Simulates the top in Icarus from an unknown state and fails if a control output is unknown after reset. |
