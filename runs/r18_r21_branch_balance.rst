@@ -86,6 +86,10 @@ session's late ones at SS, with the 5% derate.
      - 102.0
      - 575.3
 
+Run r22 built the committed flow (ef06840) from synthesis to global route
+by make, at 6 threads, and gave r21's figures to the tenth of a
+picosecond.
+
 The log of r21's global-route stage::
 
    qcache: branch round 0, 5442 registers on 189 branches, 481.5 to 604.1 ps, median 521.1 ps at SS

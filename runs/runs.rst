@@ -358,6 +358,18 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - not run
      - 11 + 80 branch delay buffers, 796 hold buffers; skew 102.0 ps
        estimated
+   * - r22
+     - ef06840
+     - ``qcache``
+     - synthesis to global route by make in a scratch copy at 6 threads, on
+       the partition's r13 views
+     - +6.9 at global route
+     - 0
+     - +2.5
+     - none
+     - not run
+     - same figures as r21: 11 + 80 branch delay buffers, 796 hold
+       buffers, skew 102.0 ps and insertion 575.3 ps estimated
 
 Records
 -------
