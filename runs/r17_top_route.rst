@@ -101,19 +101,22 @@ The ECO stage found on the extracted route::
 
 Its reroute again covered the whole die: 1,651 markers after the first
 pass (22 min) and 1,066 after the second (24 min). In the third pass the
-router stopped on a pin of an untouched flop, as in run e02::
+router stopped on the scan input of a flop on a net that the ECO had not
+changed, as in run e02::
 
    [ERROR DRT-1231] Pin g_bank\[0\].u_responses\/entries\[262\]$_DFF_P_/SI does not have access point
    qcache: no access point at g_bank\[0\].u_responses\/entries\[262\]$_DFF_P_/SI, unrouting _05238_ and routing again
 
-The second attempt starts the whole route again, so it could not end in
-this session, and it was stopped at 1,555 markers in its first pass. The
-first pass's markers are many for 141 changed nets. The stage reroutes the
-database that it rebuilt by DEF on the current views; whether that round
-trip drops the router's patches, as extraction does in memory, has not been
-checked. The final stage ran on that rebuilt database
-(``5_4_eco_views.odb``, copied to ``5_4_eco.odb``), as the stage does when
-nothing misses, so sign-off's DRC judges it too.
+The second attempt starts the whole route again; it was stopped at 1,555
+markers in its first pass. The router had guides for the changed nets
+alone (``Number of guides: 1366``), yet its passes walk the whole die and
+its first pass left 1,651 markers for 141 changed nets. The stage reroutes
+the database that it rebuilt by DEF on the current views; whether that
+round trip drops the router's patches has not been checked. The final
+stage ran on that rebuilt database (``5_4_eco_views.odb``, copied to
+``5_4_eco.odb``), as the stage does when nothing misses, and sign-off's
+DRC passed on it on a sample of 165 of 825 windows, which speaks against
+lost patches but does not rule them out.
 
 Final stage
 -----------

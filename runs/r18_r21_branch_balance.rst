@@ -38,7 +38,7 @@ are left to their trunk, whose pins are balanced again afterwards. It runs
 in the tree stage after ``repair_design`` on placement estimates, and in
 the global-route stage after slew repair on routed estimates, with an
 incremental global route after each round. The arrivals it reads are the
-session's late ones at SS, with the 5% derate.
+stage's own late arrivals at SS, with the 5% derate.
 
 .. list-table:: Tree stage, then global route; skew and insertion from the clock-tree target script on global-route estimates
    :header-rows: 1
