@@ -756,9 +756,69 @@ no core rail, and ``VSS`` is shared. ``VDD_SNS`` must connect exactly the
 sensor's ``VDD_SNS`` pin and its own port, and every shape of it must lie over
 the sensor and its 5 um halo, where its stack rises to the bump.
 
+The top's grid is sized for the banks' current. A bank draws 46.3 mW in the
+workload run of its sign-off, 66 mA on ``VDD`` over 10,446 um2 (6.3 uA/um2),
+and the four draw nine tenths of the top's 206 mW. M8 and M9 carry no signal,
+so they are meshes of the widest straps that the deck allows.
+
+.. list-table:: Top power grid
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Strap width
+     - Pitch per net
+     - Share of the layer per net
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - 2%
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - 5%
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um
+     - 10%
+   * - M8
+     - horizontal
+     - 1.92 um
+     - 6.0 um
+     - 32%
+   * - M9
+     - vertical
+     - 1.92 um
+     - 6.0 um
+     - 32%
+
+The bumps are 16 um pads. Their rows stand 24 um apart and alternate between
+``VDD`` and ``VSS``, with a pad every 48 um along a row and the rows of the two
+nets offset by 24 um. Each net so has one bump in every 48 x 48 um, 34 bumps
+in all, and every bank has bumps of both nets over it. A pad is centred on an
+M9 strap of its own net and lands on the three straps of that net under it.
+The two pads that would cover the sensor's stack are left out. The bump map
+in the sign-off configuration is written from the grid by
+``scripts/write_bump_map.tcl``.
+
+The expected drop on ``VDD`` at the bank density is as follows. A bump feeds
+6.3 uA/um2 x 2,304 um2 = 14.6 mA. Each mesh layer has 0.401 / 0.32 = 1.25
+ohm a square in its direction, so the spread from a 16 um pad to the edge of
+its 48 um cell costs 14.6 mA x 1.25 / 2 pi x (ln(27 / 8) - 0.5) = 2.1 mV on
+M8 and M9 together. An M7 stitch collects 0.41 mA between two M8 straps 6 um
+apart, which costs 0.41 mA x 0.74 ohm/um x 6 um / 8 = 0.2 mV, and the vias
+add about 0.2 mV. The grid is therefore expected to hold the drop at the
+banks' pins to about 3 mV (0.4%), well inside the top's share of 14 mV. The
+sign-off solver puts each bank's current into its M6 pins at the pins' points
+nearest the bank's centre, not over the bank's area, so its figure for a
+bank also counts the drop along those pins from the bank's centre to the
+nearest stitch.
+
 For static IR drop each SRAM is taken at 3 mW and the sensor at 1 mW. The power
-of the logic comes from the activity of the workload run of the testbench and
-is not yet measured.
+of the logic comes from the activity of the workload run of the testbench.
 
 .. list-table:: Static IR drop
    :header-rows: 1

@@ -129,68 +129,216 @@ workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 # Bumps
-# C4 bumps stand on a 50 um grid in rows, each a 16 um pad over one M9
-# strap, taken as three feed points 6 um apart along it. VDD and VSS bumps
-# alternate by row. The bump over the sensor belongs to VDD_SNS, so the VDD
-# and VSS bumps that would land on the cut straps there are left out, and
-# the VSS bump just north of the sensor feeds only where its strap resumes.
+# Each bump is a 16 um pad centred on an M9 strap of its own net, and it
+# feeds the three straps of that net under it at three points each. Rows
+# stand 24 um apart and alternate between VDD and VSS, with a bump every
+# 48 um along a row, and VDD_SNS has the one bump over the sensor's stack.
+# Bumps: 69 pads of 16 um, written by scripts/write_bump_map.tcl
+# from the top's power grid; regenerate rather than edit.
 sources.VDD = [
-  ["M9", 5.080, 19.000], ["M9", 5.080, 25.000], ["M9", 5.080, 31.000], ["M9", 5.080, 69.000],
-  ["M9", 5.080, 75.000], ["M9", 5.080, 81.000], ["M9", 5.080, 119.000], ["M9", 5.080, 125.000],
-  ["M9", 5.080, 131.000], ["M9", 5.080, 169.000], ["M9", 5.080, 175.000], ["M9", 5.080, 181.000],
-  ["M9", 5.080, 219.000], ["M9", 5.080, 225.000], ["M9", 5.080, 231.000], ["M9", 48.280, 19.000],
-  ["M9", 48.280, 25.000], ["M9", 48.280, 31.000], ["M9", 48.280, 69.000], ["M9", 48.280, 75.000],
-  ["M9", 48.280, 81.000], ["M9", 48.280, 119.000], ["M9", 48.280, 125.000], ["M9", 48.280, 131.000],
-  ["M9", 48.280, 169.000], ["M9", 48.280, 175.000], ["M9", 48.280, 181.000], ["M9", 48.280, 219.000],
-  ["M9", 48.280, 225.000], ["M9", 48.280, 231.000], ["M9", 91.480, 19.000], ["M9", 91.480, 25.000],
-  ["M9", 91.480, 31.000], ["M9", 91.480, 69.000], ["M9", 91.480, 75.000], ["M9", 91.480, 81.000],
-  ["M9", 91.480, 119.000], ["M9", 91.480, 125.000], ["M9", 91.480, 131.000], ["M9", 91.480, 169.000],
-  ["M9", 91.480, 175.000], ["M9", 91.480, 181.000], ["M9", 91.480, 219.000], ["M9", 91.480, 225.000],
-  ["M9", 91.480, 231.000], ["M9", 134.680, 19.000], ["M9", 134.680, 25.000], ["M9", 134.680, 31.000],
-  ["M9", 134.680, 69.000], ["M9", 134.680, 75.000], ["M9", 134.680, 81.000], ["M9", 134.680, 119.000],
-  ["M9", 134.680, 125.000], ["M9", 134.680, 131.000], ["M9", 134.680, 169.000], ["M9", 134.680, 175.000],
-  ["M9", 134.680, 181.000], ["M9", 134.680, 219.000], ["M9", 134.680, 225.000], ["M9", 134.680, 231.000],
-  ["M9", 177.880, 19.000], ["M9", 177.880, 25.000], ["M9", 177.880, 31.000], ["M9", 177.880, 69.000],
-  ["M9", 177.880, 75.000], ["M9", 177.880, 81.000], ["M9", 177.880, 169.000], ["M9", 177.880, 175.000],
-  ["M9", 177.880, 181.000], ["M9", 177.880, 219.000], ["M9", 177.880, 225.000], ["M9", 177.880, 231.000],
-  ["M9", 221.080, 19.000], ["M9", 221.080, 25.000], ["M9", 221.080, 31.000], ["M9", 221.080, 69.000],
-  ["M9", 221.080, 75.000], ["M9", 221.080, 81.000], ["M9", 221.080, 119.000], ["M9", 221.080, 125.000],
-  ["M9", 221.080, 131.000], ["M9", 221.080, 169.000], ["M9", 221.080, 175.000], ["M9", 221.080, 181.000],
-  ["M9", 221.080, 219.000], ["M9", 221.080, 225.000], ["M9", 221.080, 231.000], ["M9", 264.280, 19.000],
-  ["M9", 264.280, 25.000], ["M9", 264.280, 31.000], ["M9", 264.280, 69.000], ["M9", 264.280, 75.000],
-  ["M9", 264.280, 81.000], ["M9", 264.280, 119.000], ["M9", 264.280, 125.000], ["M9", 264.280, 131.000],
-  ["M9", 264.280, 169.000], ["M9", 264.280, 175.000], ["M9", 264.280, 181.000], ["M9", 264.280, 219.000],
-  ["M9", 264.280, 225.000], ["M9", 264.280, 231.000], ["M9", 307.480, 19.000], ["M9", 307.480, 25.000],
-  ["M9", 307.480, 31.000], ["M9", 307.480, 69.000], ["M9", 307.480, 75.000], ["M9", 307.480, 81.000],
-  ["M9", 307.480, 119.000], ["M9", 307.480, 125.000], ["M9", 307.480, 131.000], ["M9", 307.480, 169.000],
-  ["M9", 307.480, 175.000], ["M9", 307.480, 181.000], ["M9", 307.480, 219.000], ["M9", 307.480, 225.000],
-  ["M9", 307.480, 231.000]
+  ["M9", 14.080, 9.120], ["M9", 14.080, 15.120], ["M9", 14.080, 21.120],
+  ["M9", 8.080, 9.120], ["M9", 8.080, 15.120], ["M9", 8.080, 21.120],
+  ["M9", 2.080, 9.120], ["M9", 2.080, 15.120], ["M9", 2.080, 21.120],
+  ["M9", 62.080, 9.120], ["M9", 62.080, 15.120], ["M9", 62.080, 21.120],
+  ["M9", 56.080, 9.120], ["M9", 56.080, 15.120], ["M9", 56.080, 21.120],
+  ["M9", 50.080, 9.120], ["M9", 50.080, 15.120], ["M9", 50.080, 21.120],
+  ["M9", 110.080, 9.120], ["M9", 110.080, 15.120], ["M9", 110.080, 21.120],
+  ["M9", 104.080, 9.120], ["M9", 104.080, 15.120], ["M9", 104.080, 21.120],
+  ["M9", 98.080, 9.120], ["M9", 98.080, 15.120], ["M9", 98.080, 21.120],
+  ["M9", 158.080, 9.120], ["M9", 158.080, 15.120], ["M9", 158.080, 21.120],
+  ["M9", 152.080, 9.120], ["M9", 152.080, 15.120], ["M9", 152.080, 21.120],
+  ["M9", 146.080, 9.120], ["M9", 146.080, 15.120], ["M9", 146.080, 21.120],
+  ["M9", 206.080, 9.120], ["M9", 206.080, 15.120], ["M9", 206.080, 21.120],
+  ["M9", 200.080, 9.120], ["M9", 200.080, 15.120], ["M9", 200.080, 21.120],
+  ["M9", 194.080, 9.120], ["M9", 194.080, 15.120], ["M9", 194.080, 21.120],
+  ["M9", 254.080, 9.120], ["M9", 254.080, 15.120], ["M9", 254.080, 21.120],
+  ["M9", 248.080, 9.120], ["M9", 248.080, 15.120], ["M9", 248.080, 21.120],
+  ["M9", 242.080, 9.120], ["M9", 242.080, 15.120], ["M9", 242.080, 21.120],
+  ["M9", 302.080, 9.120], ["M9", 302.080, 15.120], ["M9", 302.080, 21.120],
+  ["M9", 296.080, 9.120], ["M9", 296.080, 15.120], ["M9", 296.080, 21.120],
+  ["M9", 290.080, 9.120], ["M9", 290.080, 15.120], ["M9", 290.080, 21.120],
+  ["M9", 14.080, 57.120], ["M9", 14.080, 63.120], ["M9", 14.080, 69.120],
+  ["M9", 8.080, 57.120], ["M9", 8.080, 63.120], ["M9", 8.080, 69.120],
+  ["M9", 2.080, 57.120], ["M9", 2.080, 63.120], ["M9", 2.080, 69.120],
+  ["M9", 62.080, 57.120], ["M9", 62.080, 63.120], ["M9", 62.080, 69.120],
+  ["M9", 56.080, 57.120], ["M9", 56.080, 63.120], ["M9", 56.080, 69.120],
+  ["M9", 50.080, 57.120], ["M9", 50.080, 63.120], ["M9", 50.080, 69.120],
+  ["M9", 110.080, 57.120], ["M9", 110.080, 63.120], ["M9", 110.080, 69.120],
+  ["M9", 104.080, 57.120], ["M9", 104.080, 63.120], ["M9", 104.080, 69.120],
+  ["M9", 98.080, 57.120], ["M9", 98.080, 63.120], ["M9", 98.080, 69.120],
+  ["M9", 158.080, 57.120], ["M9", 158.080, 63.120], ["M9", 158.080, 69.120],
+  ["M9", 152.080, 57.120], ["M9", 152.080, 63.120], ["M9", 152.080, 69.120],
+  ["M9", 146.080, 57.120], ["M9", 146.080, 63.120], ["M9", 146.080, 69.120],
+  ["M9", 206.080, 57.120], ["M9", 206.080, 63.120], ["M9", 206.080, 69.120],
+  ["M9", 200.080, 57.120], ["M9", 200.080, 63.120], ["M9", 200.080, 69.120],
+  ["M9", 194.080, 57.120], ["M9", 194.080, 63.120], ["M9", 194.080, 69.120],
+  ["M9", 254.080, 57.120], ["M9", 254.080, 63.120], ["M9", 254.080, 69.120],
+  ["M9", 248.080, 57.120], ["M9", 248.080, 63.120], ["M9", 248.080, 69.120],
+  ["M9", 242.080, 57.120], ["M9", 242.080, 63.120], ["M9", 242.080, 69.120],
+  ["M9", 302.080, 57.120], ["M9", 302.080, 63.120], ["M9", 302.080, 69.120],
+  ["M9", 296.080, 57.120], ["M9", 296.080, 63.120], ["M9", 296.080, 69.120],
+  ["M9", 290.080, 57.120], ["M9", 290.080, 63.120], ["M9", 290.080, 69.120],
+  ["M9", 14.080, 105.120], ["M9", 14.080, 111.120], ["M9", 14.080, 117.120],
+  ["M9", 8.080, 105.120], ["M9", 8.080, 111.120], ["M9", 8.080, 117.120],
+  ["M9", 2.080, 105.120], ["M9", 2.080, 111.120], ["M9", 2.080, 117.120],
+  ["M9", 62.080, 105.120], ["M9", 62.080, 111.120], ["M9", 62.080, 117.120],
+  ["M9", 56.080, 105.120], ["M9", 56.080, 111.120], ["M9", 56.080, 117.120],
+  ["M9", 50.080, 105.120], ["M9", 50.080, 111.120], ["M9", 50.080, 117.120],
+  ["M9", 110.080, 105.120], ["M9", 110.080, 111.120], ["M9", 110.080, 117.120],
+  ["M9", 104.080, 105.120], ["M9", 104.080, 111.120], ["M9", 104.080, 117.120],
+  ["M9", 98.080, 105.120], ["M9", 98.080, 111.120], ["M9", 98.080, 117.120],
+  ["M9", 206.080, 105.120], ["M9", 206.080, 111.120], ["M9", 206.080, 117.120],
+  ["M9", 200.080, 105.120], ["M9", 200.080, 111.120], ["M9", 200.080, 117.120],
+  ["M9", 194.080, 105.120], ["M9", 194.080, 111.120], ["M9", 194.080, 117.120],
+  ["M9", 254.080, 105.120], ["M9", 254.080, 111.120], ["M9", 254.080, 117.120],
+  ["M9", 248.080, 105.120], ["M9", 248.080, 111.120], ["M9", 248.080, 117.120],
+  ["M9", 242.080, 105.120], ["M9", 242.080, 111.120], ["M9", 242.080, 117.120],
+  ["M9", 302.080, 105.120], ["M9", 302.080, 111.120], ["M9", 302.080, 117.120],
+  ["M9", 296.080, 105.120], ["M9", 296.080, 111.120], ["M9", 296.080, 117.120],
+  ["M9", 290.080, 105.120], ["M9", 290.080, 111.120], ["M9", 290.080, 117.120],
+  ["M9", 14.080, 153.120], ["M9", 14.080, 159.120], ["M9", 14.080, 165.120],
+  ["M9", 8.080, 153.120], ["M9", 8.080, 159.120], ["M9", 8.080, 165.120],
+  ["M9", 2.080, 153.120], ["M9", 2.080, 159.120], ["M9", 2.080, 165.120],
+  ["M9", 62.080, 153.120], ["M9", 62.080, 159.120], ["M9", 62.080, 165.120],
+  ["M9", 56.080, 153.120], ["M9", 56.080, 159.120], ["M9", 56.080, 165.120],
+  ["M9", 50.080, 153.120], ["M9", 50.080, 159.120], ["M9", 50.080, 165.120],
+  ["M9", 110.080, 153.120], ["M9", 110.080, 159.120], ["M9", 110.080, 165.120],
+  ["M9", 104.080, 153.120], ["M9", 104.080, 159.120], ["M9", 104.080, 165.120],
+  ["M9", 98.080, 153.120], ["M9", 98.080, 159.120], ["M9", 98.080, 165.120],
+  ["M9", 158.080, 153.120], ["M9", 158.080, 159.120], ["M9", 158.080, 165.120],
+  ["M9", 152.080, 153.120], ["M9", 152.080, 159.120], ["M9", 152.080, 165.120],
+  ["M9", 146.080, 153.120], ["M9", 146.080, 159.120], ["M9", 146.080, 165.120],
+  ["M9", 206.080, 153.120], ["M9", 206.080, 159.120], ["M9", 206.080, 165.120],
+  ["M9", 200.080, 153.120], ["M9", 200.080, 159.120], ["M9", 200.080, 165.120],
+  ["M9", 194.080, 153.120], ["M9", 194.080, 159.120], ["M9", 194.080, 165.120],
+  ["M9", 254.080, 153.120], ["M9", 254.080, 159.120], ["M9", 254.080, 165.120],
+  ["M9", 248.080, 153.120], ["M9", 248.080, 159.120], ["M9", 248.080, 165.120],
+  ["M9", 242.080, 153.120], ["M9", 242.080, 159.120], ["M9", 242.080, 165.120],
+  ["M9", 302.080, 153.120], ["M9", 302.080, 159.120], ["M9", 302.080, 165.120],
+  ["M9", 296.080, 153.120], ["M9", 296.080, 159.120], ["M9", 296.080, 165.120],
+  ["M9", 290.080, 153.120], ["M9", 290.080, 159.120], ["M9", 290.080, 165.120],
+  ["M9", 14.080, 201.120], ["M9", 14.080, 207.120], ["M9", 14.080, 213.120],
+  ["M9", 8.080, 201.120], ["M9", 8.080, 207.120], ["M9", 8.080, 213.120],
+  ["M9", 2.080, 201.120], ["M9", 2.080, 207.120], ["M9", 2.080, 213.120],
+  ["M9", 62.080, 201.120], ["M9", 62.080, 207.120], ["M9", 62.080, 213.120],
+  ["M9", 56.080, 201.120], ["M9", 56.080, 207.120], ["M9", 56.080, 213.120],
+  ["M9", 50.080, 201.120], ["M9", 50.080, 207.120], ["M9", 50.080, 213.120],
+  ["M9", 110.080, 201.120], ["M9", 110.080, 207.120], ["M9", 110.080, 213.120],
+  ["M9", 104.080, 201.120], ["M9", 104.080, 207.120], ["M9", 104.080, 213.120],
+  ["M9", 98.080, 201.120], ["M9", 98.080, 207.120], ["M9", 98.080, 213.120],
+  ["M9", 158.080, 201.120], ["M9", 158.080, 207.120], ["M9", 158.080, 213.120],
+  ["M9", 152.080, 201.120], ["M9", 152.080, 207.120], ["M9", 152.080, 213.120],
+  ["M9", 146.080, 201.120], ["M9", 146.080, 207.120], ["M9", 146.080, 213.120],
+  ["M9", 206.080, 201.120], ["M9", 206.080, 207.120], ["M9", 206.080, 213.120],
+  ["M9", 200.080, 201.120], ["M9", 200.080, 207.120], ["M9", 200.080, 213.120],
+  ["M9", 194.080, 201.120], ["M9", 194.080, 207.120], ["M9", 194.080, 213.120],
+  ["M9", 254.080, 201.120], ["M9", 254.080, 207.120], ["M9", 254.080, 213.120],
+  ["M9", 248.080, 201.120], ["M9", 248.080, 207.120], ["M9", 248.080, 213.120],
+  ["M9", 242.080, 201.120], ["M9", 242.080, 207.120], ["M9", 242.080, 213.120],
+  ["M9", 302.080, 201.120], ["M9", 302.080, 207.120], ["M9", 302.080, 213.120],
+  ["M9", 296.080, 201.120], ["M9", 296.080, 207.120], ["M9", 296.080, 213.120],
+  ["M9", 290.080, 201.120], ["M9", 290.080, 207.120], ["M9", 290.080, 213.120]
 ]
 sources.VSS = [
-  ["M9", 29.880, 44.000], ["M9", 29.880, 50.000], ["M9", 29.880, 56.000], ["M9", 29.880, 94.000],
-  ["M9", 29.880, 100.000], ["M9", 29.880, 106.000], ["M9", 29.880, 144.000], ["M9", 29.880, 150.000],
-  ["M9", 29.880, 156.000], ["M9", 29.880, 194.000], ["M9", 29.880, 200.000], ["M9", 29.880, 206.000],
-  ["M9", 73.080, 44.000], ["M9", 73.080, 50.000], ["M9", 73.080, 56.000], ["M9", 73.080, 94.000],
-  ["M9", 73.080, 100.000], ["M9", 73.080, 106.000], ["M9", 73.080, 144.000], ["M9", 73.080, 150.000],
-  ["M9", 73.080, 156.000], ["M9", 73.080, 194.000], ["M9", 73.080, 200.000], ["M9", 73.080, 206.000],
-  ["M9", 116.280, 44.000], ["M9", 116.280, 50.000], ["M9", 116.280, 56.000], ["M9", 116.280, 94.000],
-  ["M9", 116.280, 100.000], ["M9", 116.280, 106.000], ["M9", 116.280, 144.000], ["M9", 116.280, 150.000],
-  ["M9", 116.280, 156.000], ["M9", 116.280, 194.000], ["M9", 116.280, 200.000], ["M9", 116.280, 206.000],
-  ["M9", 159.480, 44.000], ["M9", 159.480, 50.000], ["M9", 159.480, 56.000],
-  ["M9", 159.480, 150.000], ["M9", 159.480, 156.000], ["M9", 159.480, 194.000], ["M9", 159.480, 200.000],
-  ["M9", 159.480, 206.000], ["M9", 202.680, 44.000], ["M9", 202.680, 50.000], ["M9", 202.680, 56.000],
-  ["M9", 202.680, 94.000], ["M9", 202.680, 100.000], ["M9", 202.680, 106.000], ["M9", 202.680, 144.000],
-  ["M9", 202.680, 150.000], ["M9", 202.680, 156.000], ["M9", 202.680, 194.000], ["M9", 202.680, 200.000],
-  ["M9", 202.680, 206.000], ["M9", 245.880, 44.000], ["M9", 245.880, 50.000], ["M9", 245.880, 56.000],
-  ["M9", 245.880, 94.000], ["M9", 245.880, 100.000], ["M9", 245.880, 106.000], ["M9", 245.880, 144.000],
-  ["M9", 245.880, 150.000], ["M9", 245.880, 156.000], ["M9", 245.880, 194.000], ["M9", 245.880, 200.000],
-  ["M9", 245.880, 206.000], ["M9", 289.080, 44.000], ["M9", 289.080, 50.000], ["M9", 289.080, 56.000],
-  ["M9", 289.080, 94.000], ["M9", 289.080, 100.000], ["M9", 289.080, 106.000], ["M9", 289.080, 144.000],
-  ["M9", 289.080, 150.000], ["M9", 289.080, 156.000], ["M9", 289.080, 194.000], ["M9", 289.080, 200.000],
-  ["M9", 289.080, 206.000]
+  ["M9", 41.080, 33.120], ["M9", 41.080, 39.120], ["M9", 41.080, 45.120],
+  ["M9", 35.080, 33.120], ["M9", 35.080, 39.120], ["M9", 35.080, 45.120],
+  ["M9", 29.080, 33.120], ["M9", 29.080, 39.120], ["M9", 29.080, 45.120],
+  ["M9", 89.080, 33.120], ["M9", 89.080, 39.120], ["M9", 89.080, 45.120],
+  ["M9", 83.080, 33.120], ["M9", 83.080, 39.120], ["M9", 83.080, 45.120],
+  ["M9", 77.080, 33.120], ["M9", 77.080, 39.120], ["M9", 77.080, 45.120],
+  ["M9", 137.080, 33.120], ["M9", 137.080, 39.120], ["M9", 137.080, 45.120],
+  ["M9", 131.080, 33.120], ["M9", 131.080, 39.120], ["M9", 131.080, 45.120],
+  ["M9", 125.080, 33.120], ["M9", 125.080, 39.120], ["M9", 125.080, 45.120],
+  ["M9", 185.080, 33.120], ["M9", 185.080, 39.120], ["M9", 185.080, 45.120],
+  ["M9", 179.080, 33.120], ["M9", 179.080, 39.120], ["M9", 179.080, 45.120],
+  ["M9", 173.080, 33.120], ["M9", 173.080, 39.120], ["M9", 173.080, 45.120],
+  ["M9", 233.080, 33.120], ["M9", 233.080, 39.120], ["M9", 233.080, 45.120],
+  ["M9", 227.080, 33.120], ["M9", 227.080, 39.120], ["M9", 227.080, 45.120],
+  ["M9", 221.080, 33.120], ["M9", 221.080, 39.120], ["M9", 221.080, 45.120],
+  ["M9", 281.080, 33.120], ["M9", 281.080, 39.120], ["M9", 281.080, 45.120],
+  ["M9", 275.080, 33.120], ["M9", 275.080, 39.120], ["M9", 275.080, 45.120],
+  ["M9", 269.080, 33.120], ["M9", 269.080, 39.120], ["M9", 269.080, 45.120],
+  ["M9", 323.080, 33.120], ["M9", 323.080, 39.120], ["M9", 323.080, 45.120],
+  ["M9", 317.080, 33.120], ["M9", 317.080, 39.120], ["M9", 317.080, 45.120],
+  ["M9", 41.080, 81.120], ["M9", 41.080, 87.120], ["M9", 41.080, 93.120],
+  ["M9", 35.080, 81.120], ["M9", 35.080, 87.120], ["M9", 35.080, 93.120],
+  ["M9", 29.080, 81.120], ["M9", 29.080, 87.120], ["M9", 29.080, 93.120],
+  ["M9", 89.080, 81.120], ["M9", 89.080, 87.120], ["M9", 89.080, 93.120],
+  ["M9", 83.080, 81.120], ["M9", 83.080, 87.120], ["M9", 83.080, 93.120],
+  ["M9", 77.080, 81.120], ["M9", 77.080, 87.120], ["M9", 77.080, 93.120],
+  ["M9", 137.080, 81.120], ["M9", 137.080, 87.120], ["M9", 137.080, 93.120],
+  ["M9", 131.080, 81.120], ["M9", 131.080, 87.120], ["M9", 131.080, 93.120],
+  ["M9", 125.080, 81.120], ["M9", 125.080, 87.120], ["M9", 125.080, 93.120],
+  ["M9", 185.080, 81.120], ["M9", 185.080, 87.120], ["M9", 185.080, 93.120],
+  ["M9", 179.080, 81.120], ["M9", 179.080, 87.120], ["M9", 179.080, 93.120],
+  ["M9", 173.080, 81.120], ["M9", 173.080, 87.120], ["M9", 173.080, 93.120],
+  ["M9", 233.080, 81.120], ["M9", 233.080, 87.120], ["M9", 233.080, 93.120],
+  ["M9", 227.080, 81.120], ["M9", 227.080, 87.120], ["M9", 227.080, 93.120],
+  ["M9", 221.080, 81.120], ["M9", 221.080, 87.120], ["M9", 221.080, 93.120],
+  ["M9", 281.080, 81.120], ["M9", 281.080, 87.120], ["M9", 281.080, 93.120],
+  ["M9", 275.080, 81.120], ["M9", 275.080, 87.120], ["M9", 275.080, 93.120],
+  ["M9", 269.080, 81.120], ["M9", 269.080, 87.120], ["M9", 269.080, 93.120],
+  ["M9", 323.080, 81.120], ["M9", 323.080, 87.120], ["M9", 323.080, 93.120],
+  ["M9", 317.080, 81.120], ["M9", 317.080, 87.120], ["M9", 317.080, 93.120],
+  ["M9", 41.080, 129.120], ["M9", 41.080, 135.120], ["M9", 41.080, 141.120],
+  ["M9", 35.080, 129.120], ["M9", 35.080, 135.120], ["M9", 35.080, 141.120],
+  ["M9", 29.080, 129.120], ["M9", 29.080, 135.120], ["M9", 29.080, 141.120],
+  ["M9", 89.080, 129.120], ["M9", 89.080, 135.120], ["M9", 89.080, 141.120],
+  ["M9", 83.080, 129.120], ["M9", 83.080, 135.120], ["M9", 83.080, 141.120],
+  ["M9", 77.080, 129.120], ["M9", 77.080, 135.120], ["M9", 77.080, 141.120],
+  ["M9", 137.080, 129.120], ["M9", 137.080, 135.120], ["M9", 137.080, 141.120],
+  ["M9", 131.080, 129.120], ["M9", 131.080, 135.120], ["M9", 131.080, 141.120],
+  ["M9", 125.080, 129.120], ["M9", 125.080, 135.120], ["M9", 125.080, 141.120],
+  ["M9", 233.080, 129.120], ["M9", 233.080, 135.120], ["M9", 233.080, 141.120],
+  ["M9", 227.080, 129.120], ["M9", 227.080, 135.120], ["M9", 227.080, 141.120],
+  ["M9", 221.080, 129.120], ["M9", 221.080, 135.120], ["M9", 221.080, 141.120],
+  ["M9", 281.080, 129.120], ["M9", 281.080, 135.120], ["M9", 281.080, 141.120],
+  ["M9", 275.080, 129.120], ["M9", 275.080, 135.120], ["M9", 275.080, 141.120],
+  ["M9", 269.080, 129.120], ["M9", 269.080, 135.120], ["M9", 269.080, 141.120],
+  ["M9", 323.080, 129.120], ["M9", 323.080, 135.120], ["M9", 323.080, 141.120],
+  ["M9", 317.080, 129.120], ["M9", 317.080, 135.120], ["M9", 317.080, 141.120],
+  ["M9", 41.080, 177.120], ["M9", 41.080, 183.120], ["M9", 41.080, 189.120],
+  ["M9", 35.080, 177.120], ["M9", 35.080, 183.120], ["M9", 35.080, 189.120],
+  ["M9", 29.080, 177.120], ["M9", 29.080, 183.120], ["M9", 29.080, 189.120],
+  ["M9", 89.080, 177.120], ["M9", 89.080, 183.120], ["M9", 89.080, 189.120],
+  ["M9", 83.080, 177.120], ["M9", 83.080, 183.120], ["M9", 83.080, 189.120],
+  ["M9", 77.080, 177.120], ["M9", 77.080, 183.120], ["M9", 77.080, 189.120],
+  ["M9", 137.080, 177.120], ["M9", 137.080, 183.120], ["M9", 137.080, 189.120],
+  ["M9", 131.080, 177.120], ["M9", 131.080, 183.120], ["M9", 131.080, 189.120],
+  ["M9", 125.080, 177.120], ["M9", 125.080, 183.120], ["M9", 125.080, 189.120],
+  ["M9", 185.080, 177.120], ["M9", 185.080, 183.120], ["M9", 185.080, 189.120],
+  ["M9", 179.080, 177.120], ["M9", 179.080, 183.120], ["M9", 179.080, 189.120],
+  ["M9", 173.080, 177.120], ["M9", 173.080, 183.120], ["M9", 173.080, 189.120],
+  ["M9", 233.080, 177.120], ["M9", 233.080, 183.120], ["M9", 233.080, 189.120],
+  ["M9", 227.080, 177.120], ["M9", 227.080, 183.120], ["M9", 227.080, 189.120],
+  ["M9", 221.080, 177.120], ["M9", 221.080, 183.120], ["M9", 221.080, 189.120],
+  ["M9", 281.080, 177.120], ["M9", 281.080, 183.120], ["M9", 281.080, 189.120],
+  ["M9", 275.080, 177.120], ["M9", 275.080, 183.120], ["M9", 275.080, 189.120],
+  ["M9", 269.080, 177.120], ["M9", 269.080, 183.120], ["M9", 269.080, 189.120],
+  ["M9", 323.080, 177.120], ["M9", 323.080, 183.120], ["M9", 323.080, 189.120],
+  ["M9", 317.080, 177.120], ["M9", 317.080, 183.120], ["M9", 317.080, 189.120],
+  ["M9", 41.080, 225.120], ["M9", 41.080, 231.120], ["M9", 41.080, 237.120],
+  ["M9", 35.080, 225.120], ["M9", 35.080, 231.120], ["M9", 35.080, 237.120],
+  ["M9", 29.080, 225.120], ["M9", 29.080, 231.120], ["M9", 29.080, 237.120],
+  ["M9", 89.080, 225.120], ["M9", 89.080, 231.120], ["M9", 89.080, 237.120],
+  ["M9", 83.080, 225.120], ["M9", 83.080, 231.120], ["M9", 83.080, 237.120],
+  ["M9", 77.080, 225.120], ["M9", 77.080, 231.120], ["M9", 77.080, 237.120],
+  ["M9", 137.080, 225.120], ["M9", 137.080, 231.120], ["M9", 137.080, 237.120],
+  ["M9", 131.080, 225.120], ["M9", 131.080, 231.120], ["M9", 131.080, 237.120],
+  ["M9", 125.080, 225.120], ["M9", 125.080, 231.120], ["M9", 125.080, 237.120],
+  ["M9", 185.080, 225.120], ["M9", 185.080, 231.120], ["M9", 185.080, 237.120],
+  ["M9", 179.080, 225.120], ["M9", 179.080, 231.120], ["M9", 179.080, 237.120],
+  ["M9", 173.080, 225.120], ["M9", 173.080, 231.120], ["M9", 173.080, 237.120],
+  ["M9", 233.080, 225.120], ["M9", 233.080, 231.120], ["M9", 233.080, 237.120],
+  ["M9", 227.080, 225.120], ["M9", 227.080, 231.120], ["M9", 227.080, 237.120],
+  ["M9", 221.080, 225.120], ["M9", 221.080, 231.120], ["M9", 221.080, 237.120],
+  ["M9", 281.080, 225.120], ["M9", 281.080, 231.120], ["M9", 281.080, 237.120],
+  ["M9", 275.080, 225.120], ["M9", 275.080, 231.120], ["M9", 275.080, 237.120],
+  ["M9", 269.080, 225.120], ["M9", 269.080, 231.120], ["M9", 269.080, 237.120],
+  ["M9", 323.080, 225.120], ["M9", 323.080, 231.120], ["M9", 323.080, 237.120],
+  ["M9", 317.080, 225.120], ["M9", 317.080, 231.120], ["M9", 317.080, 237.120]
 ]
 sources.VDD_SNS = [
-  ["M9", 154.172, 117.120], ["M9", 154.172, 123.120], ["M9", 154.172, 129.120], ["M9", 162.172, 117.120],
-  ["M9", 162.172, 123.120], ["M9", 162.172, 129.120], ["M9", 170.172, 117.120], ["M9", 170.172, 123.120],
-  ["M9", 170.172, 129.120]
+  ["M9", 170.172, 117.120], ["M9", 170.172, 123.120], ["M9", 170.172, 129.120],
+  ["M9", 162.172, 117.120], ["M9", 162.172, 123.120], ["M9", 162.172, 129.120]
 ]
