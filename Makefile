@@ -22,7 +22,7 @@ test:
 # of them did. The partition's views come from its routed database, so the
 # top is built after them.
 SIGNOFF_STEPS := signoff-qbank targets-qbank scan-shift-qbank \
-	signoff-qcache targets-qcache scan-shift-qcache flat-timing-qcache four-state
+	signoff-qcache targets-qcache scan-shift-qcache flat-timing-qcache four-state four-state-final
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

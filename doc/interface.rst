@@ -34,7 +34,8 @@ Clocks and resets
    * - ``scan_in[47:0]``, ``scan_out[47:0]``
      - in, out
      - Scan chains. Bits 15 to 0 belong to the top, and bits ``16 + 8b + 7`` to
-       ``16 + 8b`` to bank ``b``.
+       ``16 + 8b`` to bank ``b``. ``scan_out`` is defined only while
+       ``test_mode`` is 1.
 
 Each reset must be held low for at least 8 cycles of ``core_clk`` and 4 cycles
 of ``ahb_clk`` (10 ns at the nominal clocks). That length covers the two-flop

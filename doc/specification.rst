@@ -558,6 +558,13 @@ other chain is on ``core_clk``.
 The chains map to the 48 bits of ``scan_in`` and ``scan_out`` as the Interface
 document gives. ``scan_en`` and ``test_mode`` are ports of both levels.
 
+``scan_out`` is a test output and is defined only in test mode. Outside test
+mode each bit shows the last flop of its chain, which is often a data flop
+without reset, so it can stay unknown after reset until that flop is first
+written. The SoC must not read ``scan_out`` while ``test_mode`` is 0. In test
+mode, with ``scan_en`` at 1, every bit is known once its chain has shifted
+known data for the chain's length (at most 600 cycles).
+
 Clock gates (``ICGx*``, with their test enable from ``scan_en``) gate every
 register group that has an enable: response buffer entries, per-core registers,
 pipeline stages and configuration registers.

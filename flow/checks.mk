@@ -10,9 +10,14 @@ build/qcache/reports/scan_shift.txt: build/qcache/6_final.v build/qcache/reports
 	scripts/scan_shift_sim.sh scripts/scan_shift_sim.sv scripts/scan_shift_cells.v | libs
 	$(call run_stage,qcache,scan_shift,scripts/scan_shift_sim.sh qcache)
 
-.PHONY: four-state
+.PHONY: four-state four-state-final
 
-# Check that no control output is unknown after reset, on the RTL or on the
-# netlists named in FOUR_STATE_NETLISTS
+# Check that no control output is unknown after reset, and no scan output
+# after a shift in test mode, on the RTL or on the netlists named in
+# FOUR_STATE_NETLISTS
 four-state:
 	scripts/four_state_sim.sh $(FOUR_STATE_NETLISTS)
+
+# The same on both levels' final netlists
+four-state-final: build/qcache/6_final.v build/qbank/6_final.v
+	scripts/four_state_sim.sh build/qcache/6_final.v build/qbank/6_final.v

@@ -8,13 +8,18 @@ module four_state_sim;
   localparam int CLEAR_LIMIT = 2100;
   localparam int HELD_CYCLES = 2400;
   localparam int FREE_CYCLES = 100;
-  localparam int CONTROL_OUTPUTS = 54;
+  localparam int SHIFT_CYCLES = 700;
+  localparam int SCAN_SAMPLES = 32;
+  localparam int FUNCTIONAL_OUTPUTS = 6;
+  localparam int CHECKED_OUTPUTS = 54;
   localparam int REPORT_LIMIT = 10;
 
   logic core_clk = 1'b0;
   logic ahb_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic ahb_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
 
   // Every input is known from the start, and only the state is left unknown.
   logic [47:0] scan_in = '0;
@@ -51,8 +56,8 @@ module four_state_sim;
     .core_rst_n(core_rst_n),
     .ahb_clk(ahb_clk),
     .ahb_rst_n(ahb_rst_n),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
     .scan_in(scan_in),
     .scan_out(scan_out),
     .req0_valid(req_valid),
@@ -107,10 +112,11 @@ module four_state_sim;
 
   bit core_checking = 1'b0;
   bit ahb_checking = 1'b0;
+  bit scan_checking = 1'b0;
   int samples = 0;
   int unknowns = 0;
-  int unknown_count [CONTROL_OUTPUTS];
-  string output_name [CONTROL_OUTPUTS];
+  int unknown_count [CHECKED_OUTPUTS];
+  string output_name [CHECKED_OUTPUTS];
 
   // Name the outputs in their order of sampling
   initial begin
@@ -121,7 +127,7 @@ module four_state_sim;
     output_name[4] = "ahb_hreadyout";
     output_name[5] = "ahb_hresp";
     for (int i = 0; i < 48; i++) output_name[6 + i] = $sformatf("scan_out[%0d]", i);
-    for (int i = 0; i < CONTROL_OUTPUTS; i++) unknown_count[i] = 0;
+    for (int i = 0; i < CHECKED_OUTPUTS; i++) unknown_count[i] = 0;
   end
 
   // Count one output bit that is X or Z
@@ -135,12 +141,15 @@ module four_state_sim;
   endfunction
 
   // Sample the core side before each edge
+  // scan_out is defined only in test mode, so it is sampled after a shift.
   always @(posedge core_clk) begin
     if (core_checking) begin
       check_bit(0, req0_ready);
       check_bit(1, req1_ready);
       check_bit(2, rsp0_valid);
       check_bit(3, rsp1_valid);
+    end
+    if (scan_checking) begin
       for (int i = 0; i < 48; i++) check_bit(6 + i, scan_out[i]);
     end
   end
@@ -170,7 +179,7 @@ module four_state_sim;
     core_rst_n = 1'b1;
     @(posedge core_clk);
     core_checking = 1'b1;
-    $display("four_state: resets released, checking %0d control outputs", CONTROL_OUTPUTS);
+    $display("four_state: resets released, checking %0d functional control outputs", FUNCTIONAL_OUTPUTS);
 
     // Hold egress off through the clear, so that a valid must keep its own value
     for (int n = 1; n <= HELD_CYCLES; n++) begin
@@ -187,20 +196,32 @@ module four_state_sim;
     repeat (FREE_CYCLES) @(posedge core_clk);
     core_checking = 1'b0;
     ahb_checking = 1'b0;
+    if (ahb_hreadyout !== 1'b1) begin
+      $display("four_state: ahb_hreadyout is %b after reset", ahb_hreadyout);
+      failures++;
+    end
+
+    // Shift known data through every chain in test mode
+    $display("four_state: test mode, shifting zeros for %0d cycles", SHIFT_CYCLES);
+    #(0.3 * CORE_PERIOD);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) @(posedge core_clk);
+    $display("four_state: checking the 48 scan outputs for %0d cycles", SCAN_SAMPLES);
+    scan_checking = 1'b1;
+    repeat (SCAN_SAMPLES) @(posedge core_clk);
+    scan_checking = 1'b0;
 
     // Report each output that was unknown
-    for (int i = 0; i < CONTROL_OUTPUTS; i++) begin
+    for (int i = 0; i < CHECKED_OUTPUTS; i++) begin
       if (unknown_count[i] > 0) $display("four_state: %s unknown in %0d samples", output_name[i], unknown_count[i]);
     end
     if (ready_cycle < 0 || ready_cycle > CLEAR_LIMIT + 2) begin
       $display("four_state: the request ports did not become ready within %0d cycles", CLEAR_LIMIT);
       failures++;
     end
-    if (ahb_hreadyout !== 1'b1) begin
-      $display("four_state: ahb_hreadyout is %b at the end", ahb_hreadyout);
-      failures++;
-    end
-    $display("four_state: %0d control outputs, %0d samples, %0d unknown", CONTROL_OUTPUTS, samples, unknowns);
+    $display("four_state: %0d functional outputs after reset and 48 scan outputs in test mode, %0d samples, %0d unknown",
+             FUNCTIONAL_OUTPUTS, samples, unknowns);
     if (unknowns == 0 && failures == 0) $display("four_state: PASS");
     else $display("four_state: FAIL");
     $finish;
