@@ -35,19 +35,18 @@ exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
 unset ::env(ECO_EXTRACT)
 puts "$design: extracted $input after [expr {[clock seconds] - $start}] s"
 
-# Rebuild the top on the partitions' current views
-# Only a level with hardened partitions needs it: see eco_views.tcl.
-set crossing_nets {}
+# Check that the partitions' views are those the top was built on
+# Only a level with hardened partitions has them: see eco_views.tcl.
+source $root/flow/common/eco_views.tcl
 if {[llength $block_libs] > 0} {
-  set ::env(ECO_VIEWS_INPUT) $input
-  set ::env(ECO_VIEWS_OUTPUT) [file rootname $output]_views.odb
+  set ::env(ECO_VIEWS_OUT) $build/reports/eco_views.txt
   if {[catch {exec openroad -no_init -exit $root/flow/common/eco_views.tcl >@ stdout 2>@ stderr} err]} {
-    puts "$design: ECO failed, the views rebuild stopped: $err"
+    puts "$design: ECO failed, the views session stopped: $err"
     exit 1
   }
-  set input $::env(ECO_VIEWS_OUTPUT)
-  set channel [open [file rootname $input]_crossing.txt]
-  set crossing_nets [lsearch -all -inline -not [split [read $channel] \n] {}]
+  unset ::env(ECO_VIEWS_OUT)
+  set channel [open $build/reports/eco_views.txt]
+  set delivered_views [read $channel]
   close $channel
 }
 
@@ -62,6 +61,10 @@ read_db $input
 set block [ord::get_db_block]
 if {![design_is_routed]} {
   puts "$design: ECO failed, $input is not routed"
+  exit 1
+}
+if {[llength $block_libs] > 0 && [view_digests] != [string trim $delivered_views]} {
+  puts "$design: ECO failed, the partitions' views differ from those in $input; rebuild the top from its tree stage"
   exit 1
 }
 
@@ -160,9 +163,9 @@ set violators_before [electrical_violators]
 set ports_before [unbuffered_ports $block]
 set clock_misses_before [slews_over $clock_slews_before $clock_slew_signoff]
 set channel [open $build/reports/eco_summary.txt a]
-puts $channel [format "%s before ECO: %d slew or capacitance violators, %d unbuffered ports, %d clock pins over %d ps and %d over %d ps at TT, %d nets in a partition's obstruction" \
+puts $channel [format "%s before ECO: %d slew or capacitance violators, %d unbuffered ports, %d clock pins over %d ps and %d over %d ps at TT" \
   $design $violators_before [llength $ports_before] [llength $clock_misses_before] $clock_slew_signoff \
-  [llength $clock_slews_before] $clock_slew_limit [llength $crossing_nets]]
+  [llength $clock_slews_before] $clock_slew_limit]
 close $channel
 if {$violators_before > 0} {
   lappend missed "$violators_before slew or capacitance violators"
@@ -172,9 +175,6 @@ if {[llength $ports_before] > 0} {
 }
 if {[llength $clock_misses_before] > 0} {
   lappend missed "[llength $clock_misses_before] clock pins over $clock_slew_signoff ps"
-}
-if {[llength $crossing_nets] > 0} {
-  lappend missed "[llength $crossing_nets] nets in a partition's obstruction"
 }
 
 # Copy the database unchanged when nothing misses
@@ -222,11 +222,6 @@ set pins_before [net_pins $block]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 global_route -start_incremental
 
-# Unroute the nets that enter a partition's obstruction
-# (unroute is defined below; these nets keep their pins, so they are added
-# to the rerouted nets by name.)
-set pre_unrouted $crossing_nets
-
 # Buffer every port that meets logic
 # The scan chains' ends at the partitions and a few outputs reach their
 # ports with no buffer. The buffer sits at the port.
@@ -258,6 +253,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_perce
 # Mend the endpoints that hold repair leaves
 source $root/flow/common/hold_mend.tcl
 mend_hold FF $hold_margin eco_hold
+mend_hold SS $hold_margin eco_hold_slow
 set_dont_use {HB*xp67_ASAP7*}
 
 # Count new and resized cells
@@ -336,49 +332,140 @@ dict for {name pins} $pins_after {
     lappend changed_nets $name
   }
 }
-set changed_nets [lsort -unique [concat $changed_nets $pre_unrouted]]
+
+# Add the nets whose wires cross a new or moved cell on M1 or M2
+# The router leaves routed nets alone in its first passes, so a wire that
+# a new cell's pins or obstructions now short would stay until then.
+proc nets_over_cells {block names} {
+  set bucket [expr {5 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
+      for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
+        dict lappend boxes "$i $j" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set found {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire == "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin $wire
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {!$hit && [$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M1 M2}} {
+          continue
+        }
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        for {set i [expr {$x1 / $bucket}]} {!$hit && $i <= $x2 / $bucket} {incr i} {
+          for {set j [expr {$y1 / $bucket}]} {!$hit && $j <= $y2 / $bucket} {incr j} {
+            if {![dict exists $boxes "$i $j"]} {
+              continue
+            }
+            foreach box [dict get $boxes "$i $j"] {
+              lassign $box bx1 by1 bx2 by2
+              if {$x1 < $bx2 && $x2 > $bx1 && $y1 < $by2 && $y2 > $by1} {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+set moved_cells {}
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name] || [dict get $places_before $name] != $place} {
+    lappend moved_cells $name
+  }
+}
+set crossed_nets [nets_over_cells $block $moved_cells]
+puts "$design: [llength $crossed_nets] nets have wires over [llength $moved_cells] new or moved cells"
+set changed_nets [lsort -unique [concat $changed_nets $crossed_nets]]
 puts "$design: [llength $changed_nets] changed nets, unrouted [unroute $block $changed_nets] that still had wires"
 global_route -end_incremental
 
 # Route in detail
 # The router can stop on a pin without access point (DRT-1231) on a net
-# that was not changed. That net is unrouted too and the route is run again,
-# from the wires that the stopped attempt left. On the top (run e02) it
-# stopped at the start of the first attempt and in the third pass of the
-# second, so up to six attempts are allowed.
-proc pin_net {block pin} {
+# that was not changed, where wires of the nets around the pin block every
+# access (runs e02 and r17). The nets of that pin's cell and of the cells
+# within a micron of it are then unrouted, routed globally again, and the
+# route is run once more.
+proc pin_cell {block pin} {
   set slash [string last / $pin]
   set inst_name [string range $pin 0 $slash-1]
   set inst [$block findInst $inst_name]
   if {$inst == "NULL"} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
   }
-  if {$inst != "NULL"} {
-    set iterm [$inst findITerm [string range $pin $slash+1 end]]
-    return [expr {$iterm == "NULL" ? "NULL" : [$iterm getNet]}]
-  }
-  set bterm [$block findBTerm $pin]
-  return [expr {$bterm == "NULL" ? "NULL" : [$bterm getNet]}]
+  return $inst
 }
 
+proc neighbour_nets {block inst reach} {
+  set box [$inst getBBox]
+  set x1 [expr {[$box xMin] - $reach}]
+  set y1 [expr {[$box yMin] - $reach}]
+  set x2 [expr {[$box xMax] + $reach}]
+  set y2 [expr {[$box yMax] + $reach}]
+  set names {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMin] >= $x2 || [$other_box xMax] <= $x1 || [$other_box yMin] >= $y2 || [$other_box yMax] <= $y1} {
+      continue
+    }
+    if {[[$other getMaster] getType] == "BLOCK"} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+write_db [file rootname $output]_placed.odb
 set report $build/reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   file delete $report
   if {![catch {tee -variable route_log [list detailed_route -output_drc $report -verbose 1]}]} {
     break
   }
-  if {$attempt >= 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+  if {$attempt >= 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
     puts "$design: ECO failed, detailed route stopped in attempt $attempt"
     exit 1
   }
-  set net [pin_net $block $pin]
-  if {$net == "NULL"} {
-    puts "$design: ECO failed, no net at $pin"
+  set inst [pin_cell $block $pin]
+  if {$inst == "NULL"} {
+    puts "$design: ECO failed, no cell at $pin"
     exit 1
   }
-  puts "$design: no access point at $pin, unrouting [$net getName] and routing again"
-  unroute $block [list [$net getName]]
-  lappend changed_nets [$net getName]
+  set blocked [neighbour_nets $block $inst $dbu]
+  global_route -start_incremental
+  set unrouted [unroute $block $blocked]
+  global_route -end_incremental
+  puts "$design: no access point at $pin, unrouted $unrouted nets around it, routing again"
+  set changed_nets [lsort -unique [concat $changed_nets $blocked]]
 }
 puts "$design: detailed route done after [expr {[clock seconds] - $start}] s"
 
