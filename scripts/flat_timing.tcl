@@ -3,14 +3,8 @@
 # Pick the mode and inputs
 # MODE is func or shift. TOP_SPEF and BANK_SPEF may name sign-off's extracted
 # parasitics in place of the flow's own, and SDC another top constraint file.
-set root [file normalize [file join [file dirname [info script]] ..]]
-set platform $::env(FLOW_HOME)/platforms/asap7
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) != ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set fail_label "flat timing"
+source [file join [file dirname [info script]] sta_setup.tcl]
 set mode [setting MODE func]
 set top_netlist [setting TOP_NETLIST $root/build/qcache/6_final.v]
 set bank_netlist [setting BANK_NETLIST $root/build/qbank/6_final.v]
@@ -21,39 +15,22 @@ set report [setting REPORT $root/build/qcache/reports/flat_timing_$mode.txt]
 suppress_msg 1212 1111
 puts "flat timing: mode $mode"
 
-proc fail {message} {
-  puts "flat timing: FAIL $message"
-  exit 1
-}
 if {$mode ni {func shift}} {
   fail "mode '$mode' is neither func nor shift"
 }
 
 # Check the inputs
-set liberty_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
 set sram_masters {fakeram7_2048x39 fakeregfile_128x64 fakeram_256x64 fakeram7_256x32}
-set libraries {SS {} FF {}}
+set libraries {}
 foreach corner {SS FF} {
-  foreach flavour {L R SL} {
-    dict for {group date} $liberty_dates {
-      set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib*]
-      if {[llength $found] != 1} {
-        fail "found [llength $found] Liberty files for ${group} ${flavour}VT at $corner"
-      }
-      dict lappend libraries $corner {*}$found
-    }
-  }
+  dict set libraries $corner [cell_libraries $corner]
   foreach master $sram_masters {
     dict lappend libraries $corner $platform/lib/NLDM/$master.lib
   }
   dict lappend libraries $corner $root/views/droop_sensor_[string tolower $corner].lib
 }
-foreach file [concat [dict get $libraries SS] [dict get $libraries FF] \
-  [list $top_netlist $bank_netlist $top_spef $bank_spef $sdc]] {
-  if {![file isfile $file] || [file size $file] == 0} {
-    fail "$file is missing or empty"
-  }
-}
+require_files [concat [dict get $libraries SS] [dict get $libraries FF] \
+  [list $top_netlist $bank_netlist $top_spef $bank_spef $sdc]]
 
 # Check that each SPEF names its own level
 # A SPEF of the wrong level only warns net by net, and the annotation report

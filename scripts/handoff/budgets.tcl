@@ -1,14 +1,8 @@
 # Partition port budgets
 
 # Pick the mode and inputs
-set root [file normalize [file join [file dirname [info script]] ../..]]
-set platform $::env(FLOW_HOME)/platforms/asap7
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) != ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set fail_label "budgets"
+source [file join [file dirname [info script]] .. sta_setup.tcl]
 set mode [setting MODE func]
 set bank_netlist [setting BANK_NETLIST $root/build/qbank/6_final.v]
 set bank_spef [setting BANK_SPEF $root/build/qbank/6_final.spef]
@@ -17,36 +11,19 @@ set out [setting OUT $root/build/handoff/budgets]
 suppress_msg 198 1212 1111
 puts "budgets: mode $mode"
 
-proc fail {message} {
-  puts "budgets: FAIL $message"
-  exit 1
-}
 if {$mode ni {func shift}} {
   fail "mode '$mode' is neither func nor shift"
 }
 
 # Check the inputs
-set liberty_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-set libraries {SS {} FF {}}
+set libraries {}
 foreach corner {SS FF} {
-  foreach flavour {L R SL} {
-    dict for {group date} $liberty_dates {
-      set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib*]
-      if {[llength $found] != 1} {
-        fail "found [llength $found] Liberty files for ${group} ${flavour}VT at $corner"
-      }
-      dict lappend libraries $corner {*}$found
-    }
-  }
+  dict set libraries $corner [cell_libraries $corner]
   foreach master {fakeregfile_128x64 fakeram_256x64 fakeram7_256x32} {
     dict lappend libraries $corner $platform/lib/NLDM/$master.lib
   }
 }
-foreach file [concat [dict get $libraries SS] [dict get $libraries FF] [list $bank_netlist $bank_spef $sdc]] {
-  if {![file isfile $file] || [file size $file] == 0} {
-    fail "$file is missing or empty"
-  }
-}
+require_files [concat [dict get $libraries SS] [dict get $libraries FF] [list $bank_netlist $bank_spef $sdc]]
 
 # Load the final partition with its parasitics at SS and FF
 foreach library [lsort -unique [concat [dict get $libraries SS] [dict get $libraries FF]]] {

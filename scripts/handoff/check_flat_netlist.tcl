@@ -1,44 +1,23 @@
 # Flat netlist check
 
 # Pick the inputs
-set root [file normalize [file join [file dirname [info script]] ../..]]
-set platform $::env(FLOW_HOME)/platforms/asap7
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) != ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set fail_label "flat netlist check"
+source [file join [file dirname [info script]] .. sta_setup.tcl]
 set flat_netlist [setting FLAT_NETLIST $root/build/handoff/netlist/qcache_flat.v]
 set top_netlist [setting TOP_NETLIST $root/build/qcache/6_final.v]
 set bank_netlist [setting BANK_NETLIST $root/build/qbank/6_final.v]
 suppress_msg 198 1212 1111
 
-proc fail {message} {
-  puts "flat netlist check: FAIL $message"
-  exit 1
-}
 
 # The SRAMs and the sensor are read without Liberty, so each stays a black
 # box and is counted as one leaf cell.
 set black_boxes {droop_sensor fakeram7_2048x39 fakeram7_256x32 fakeram_256x64 fakeregfile_128x64}
 
 # Read the cell Liberty at SS
-set liberty_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach flavour {L R SL} {
-  dict for {group date} $liberty_dates {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_${date}.lib*]
-    if {[llength $found] != 1} {
-      fail "found [llength $found] Liberty files for ${group} ${flavour}VT at SS"
-    }
-    read_liberty [lindex $found 0]
-  }
+foreach library [cell_libraries SS] {
+  read_liberty $library
 }
-foreach file [list $flat_netlist $top_netlist $bank_netlist] {
-  if {![file isfile $file] || [file size $file] == 0} {
-    fail "$file is missing or empty"
-  }
-}
+require_files [list $flat_netlist $top_netlist $bank_netlist]
 
 # Link one netlist and sort its instances
 # Each netlist is read just before its link, because OpenSTA drops the

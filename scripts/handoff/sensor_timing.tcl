@@ -1,14 +1,8 @@
 # Sensor interface timing
 
 # Pick the inputs
-set root [file normalize [file join [file dirname [info script]] ../..]]
-set platform $::env(FLOW_HOME)/platforms/asap7
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) != ""} {
-    return $::env($name)
-  }
-  return $default
-}
+set fail_label "sensor timing"
+source [file join [file dirname [info script]] .. sta_setup.tcl]
 set top_netlist [setting TOP_NETLIST $root/build/qcache/6_final.v]
 set top_spef [setting TOP_SPEF $root/build/qcache/6_final.spef]
 set bank_views [setting QBANK_VIEWS $root/build/qbank/views]
@@ -20,10 +14,6 @@ suppress_msg 1212 1111
 # The two clocks are asynchronous, so they have no common period.
 suppress_msg 1010
 
-proc fail {message} {
-  puts "sensor timing: FAIL $message"
-  exit 1
-}
 
 # The sensor's interface from the specification
 set clock_to_output 200.0
@@ -31,27 +21,14 @@ set setup_time 150.0
 set hold_time 40.0
 
 # Check the inputs
-set liberty_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-set libraries {SS {} FF {}}
+set libraries {}
 foreach corner {SS FF} {
-  foreach flavour {L R SL} {
-    dict for {group date} $liberty_dates {
-      set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib*]
-      if {[llength $found] != 1} {
-        fail "found [llength $found] Liberty files for ${group} ${flavour}VT at $corner"
-      }
-      dict lappend libraries $corner {*}$found
-    }
-  }
+  dict set libraries $corner [cell_libraries $corner]
   set suffix [string tolower $corner]
   dict lappend libraries $corner $platform/lib/NLDM/fakeram7_2048x39.lib $sensor_views/droop_sensor_$suffix.lib \
     $bank_views/qbank_$suffix.lib
 }
-foreach file [concat [dict get $libraries SS] [dict get $libraries FF] [list $top_netlist $top_spef $sdc]] {
-  if {![file isfile $file] || [file size $file] == 0} {
-    fail "$file is missing or empty"
-  }
-}
+require_files [concat [dict get $libraries SS] [dict get $libraries FF] [list $top_netlist $top_spef $sdc]]
 
 # Load the top on the bank's views at SS and FF
 foreach library [lsort -unique [concat [dict get $libraries SS] [dict get $libraries FF]]] {
