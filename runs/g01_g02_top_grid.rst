@@ -102,10 +102,12 @@ Results
      - 0.04
      - not run
 
-The bump map of g01 and g02 has 34 pads of each net (s07: 39 ``VDD`` and 28
-``VSS``), each centred on an M9 strap of its own net and feeding the three
-straps of that net under it, 306 feed points on ``VDD``, 291 on ``VSS``
-(where the sensor's stack cuts a strap) and 6 on ``VDD_SNS``.
+The bump map has 34 pads of each net (s07: 39 ``VDD`` and 28 ``VSS``), each
+centred on an M9 strap of its own net and feeding the three straps of that
+net under it: 306 feed points on each of ``VDD`` and ``VSS``, and 6 on
+``VDD_SNS``. g01 and g02 ran with a first map whose east column of ``VSS``
+pads reached 2.8 um past the die's edge and fed only 291 points. With those
+pads moved onto the die by one strap, g02's ``VSS`` drop stayed at 1.27%.
 
 M7 signal use was 5.4% at global route (run r22), so the stitches' fifth of
 M7 is expected to leave routing room; the full route on commit acbf2ec

@@ -75,14 +75,16 @@ proc feed_points {net cx cy} {
 }
 
 # Centre a pad on the nearest strap of its net, so that it covers three
+# The pad must stay on the die.
 proc nearest_strap {net x y} {
-  global straps
+  global straps pad_half die
   set best $x
   set best_distance ""
   foreach strap $straps($net) {
     lassign $strap x0 y0 x1 y1
     if {$y < $y0 || $y > $y1} { continue }
     set centre [expr {($x0 + $x1) / 2}]
+    if {$centre - $pad_half < [$die xMin] || $centre + $pad_half > [$die xMax]} { continue }
     if {$best_distance == "" || abs($centre - $x) < $best_distance} {
       set best $centre
       set best_distance [expr {abs($centre - $x)}]

@@ -260,6 +260,7 @@ sources.VSS = [
   ["M9", 269.080, 33.120], ["M9", 269.080, 39.120], ["M9", 269.080, 45.120],
   ["M9", 323.080, 33.120], ["M9", 323.080, 39.120], ["M9", 323.080, 45.120],
   ["M9", 317.080, 33.120], ["M9", 317.080, 39.120], ["M9", 317.080, 45.120],
+  ["M9", 311.080, 33.120], ["M9", 311.080, 39.120], ["M9", 311.080, 45.120],
   ["M9", 41.080, 81.120], ["M9", 41.080, 87.120], ["M9", 41.080, 93.120],
   ["M9", 35.080, 81.120], ["M9", 35.080, 87.120], ["M9", 35.080, 93.120],
   ["M9", 29.080, 81.120], ["M9", 29.080, 87.120], ["M9", 29.080, 93.120],
@@ -280,6 +281,7 @@ sources.VSS = [
   ["M9", 269.080, 81.120], ["M9", 269.080, 87.120], ["M9", 269.080, 93.120],
   ["M9", 323.080, 81.120], ["M9", 323.080, 87.120], ["M9", 323.080, 93.120],
   ["M9", 317.080, 81.120], ["M9", 317.080, 87.120], ["M9", 317.080, 93.120],
+  ["M9", 311.080, 81.120], ["M9", 311.080, 87.120], ["M9", 311.080, 93.120],
   ["M9", 41.080, 129.120], ["M9", 41.080, 135.120], ["M9", 41.080, 141.120],
   ["M9", 35.080, 129.120], ["M9", 35.080, 135.120], ["M9", 35.080, 141.120],
   ["M9", 29.080, 129.120], ["M9", 29.080, 135.120], ["M9", 29.080, 141.120],
@@ -297,6 +299,7 @@ sources.VSS = [
   ["M9", 269.080, 129.120], ["M9", 269.080, 135.120], ["M9", 269.080, 141.120],
   ["M9", 323.080, 129.120], ["M9", 323.080, 135.120], ["M9", 323.080, 141.120],
   ["M9", 317.080, 129.120], ["M9", 317.080, 135.120], ["M9", 317.080, 141.120],
+  ["M9", 311.080, 129.120], ["M9", 311.080, 135.120], ["M9", 311.080, 141.120],
   ["M9", 41.080, 177.120], ["M9", 41.080, 183.120], ["M9", 41.080, 189.120],
   ["M9", 35.080, 177.120], ["M9", 35.080, 183.120], ["M9", 35.080, 189.120],
   ["M9", 29.080, 177.120], ["M9", 29.080, 183.120], ["M9", 29.080, 189.120],
@@ -317,6 +320,7 @@ sources.VSS = [
   ["M9", 269.080, 177.120], ["M9", 269.080, 183.120], ["M9", 269.080, 189.120],
   ["M9", 323.080, 177.120], ["M9", 323.080, 183.120], ["M9", 323.080, 189.120],
   ["M9", 317.080, 177.120], ["M9", 317.080, 183.120], ["M9", 317.080, 189.120],
+  ["M9", 311.080, 177.120], ["M9", 311.080, 183.120], ["M9", 311.080, 189.120],
   ["M9", 41.080, 225.120], ["M9", 41.080, 231.120], ["M9", 41.080, 237.120],
   ["M9", 35.080, 225.120], ["M9", 35.080, 231.120], ["M9", 35.080, 237.120],
   ["M9", 29.080, 225.120], ["M9", 29.080, 231.120], ["M9", 29.080, 237.120],
@@ -336,7 +340,8 @@ sources.VSS = [
   ["M9", 275.080, 225.120], ["M9", 275.080, 231.120], ["M9", 275.080, 237.120],
   ["M9", 269.080, 225.120], ["M9", 269.080, 231.120], ["M9", 269.080, 237.120],
   ["M9", 323.080, 225.120], ["M9", 323.080, 231.120], ["M9", 323.080, 237.120],
-  ["M9", 317.080, 225.120], ["M9", 317.080, 231.120], ["M9", 317.080, 237.120]
+  ["M9", 317.080, 225.120], ["M9", 317.080, 231.120], ["M9", 317.080, 237.120],
+  ["M9", 311.080, 225.120], ["M9", 311.080, 231.120], ["M9", 311.080, 237.120]
 ]
 sources.VDD_SNS = [
   ["M9", 170.172, 117.120], ["M9", 170.172, 123.120], ["M9", 170.172, 129.120],
