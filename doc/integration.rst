@@ -1,58 +1,383 @@
 Integration
 ===========
 
-The queue cache is handed to chip integration as one hard macro, ``qcache``,
-placed once in each mesh quadrant of the SoC with its north edge against the
-quadrant's mesh ring stop. Inside it the bank partition ``qbank`` is placed
-four times. You integrate only the top level, and you can treat the partitions
-and the droop sensor as part of it.
+The queue cache comes to chip integration as one hard block, ``qcache``, of
+328.32 x 246.24 um (run r17). You place it once in each mesh quadrant, with its
+north edge against the quadrant's mesh ring stop. Inside it the bank partition
+``qbank`` is placed four times, the two handle-table SRAMs stand on either side
+of a central spine, and the droop sensor sits at the die centre on a supply of
+its own. You integrate the top level only, and you can treat the banks, the
+tables and the sensor as part of it. The block routes signals on M1 to M7 and
+carries its power meshes on M8 and M9, and no chip-level signal route may cross
+it. Its supplies come from C4 bumps on M9.
 
-The design is not signed off yet. The README gives its current state, and
-``signoff/pending`` lists every open item with its figure. Read both before you
-take a view from a build.
+The design is not signed off. The partition passed its whole sign-off (sign-off
+run s04, on the layout of run r13). The top was routed without a marker in run
+r17, and its sign-off run s07 failed on static IR drop and left setup, hold,
+slew and clock-pin slew open. Every open item stands in ``signoff/pending``
+with its figure, and `Known limits`_ summarizes them. Figures that include the
+SRAMs are estimates, because the SRAM models are typical only.
 
-Views
------
+Hand-off set
+------------
 
-Every view is built from a clean checkout with the installed tools.
-``make views`` runs the flow for both levels to GDS and writes the views below.
-``make signoff`` rebuilds everything and runs the sign-off checks as well.
+``make handoff`` writes the hand-off set into ``build/handoff/`` from the final
+layouts that sign-off judged. ``make signoff`` runs it as its last step, after
+both levels' sign-off runs and the project's own checks, and a full ``make
+signoff`` therefore leaves a set that matches its verdicts. The target has no
+prerequisites and never starts a layout build. You can also run it alone once
+both levels have a final layout and a sign-off report. ``HANDOFF_RUN``
+names the run in the manifest, ``HANDOFF_DIR`` writes the set to another folder
+under ``build/``, and a copy of the manifest goes to
+``runs/handoff_manifest.csv`` unless ``HANDOFF_MANIFEST`` names another file.
+
+Before it copies anything, the script checks its inputs. Every input must
+exist and must not be empty. Sign-off must have judged each level's final
+database and GDS as they are now, which it tells from the SHA-256 that the
+sign-off report keeps of every file it read. Each level's netlist, parasitics
+and GDS must come from one final stage, the partition's views must have been
+written from its final database and netlist, and the flat timing and target
+reports must be newer than the layouts. Any failure stops the script, and
+nothing is taken from an earlier stage. A level that failed sign-off still
+gets its files, and the manifest records each level's verdict.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``build/qcache/views/qcache.gds``
-   * - abstract
-     - ``build/qcache/views/qcache.lef``
-   * - timing model at SS, TT and FF
-     - ``build/qcache/views/qcache_ss.lib``, ``qcache_tt.lib``,
-       ``qcache_ff.lib``
-   * - flat netlist, both levels
-     - ``build/qcache/views/qcache.v``
-   * - parasitics at SS, TT and FF
-     - ``build/qcache/views/qcache_ss.spef``, ``qcache_tt.spef``,
-       ``qcache_ff.spef``
-   * - constraints by mode
-     - ``constraints/qcache_func.sdc``, ``constraints/qcache_shift.sdc``
-   * - partition budgets
-     - ``constraints/qbank_func.sdc``, ``constraints/qbank_shift.sdc``
-   * - partition views
-     - ``build/qbank/views/qbank.lef``, ``qbank_ss.lib``, ``qbank_tt.lib``,
-       ``qbank_ff.lib``
-   * - sensor views
-     - ``views/droop_sensor.lef``, ``views/droop_sensor_ss.lib``,
-       ``droop_sensor_tt.lib``, ``droop_sensor_ff.lib``,
-       ``models/droop_sensor.sv``
+   * - Folder
+     - Files
+     - Contents
+   * - ``gds/``
+     - ``qcache.gds``, ``qbank.gds``
+     - The top with the four banks merged, and the partition alone
+   * - ``netlist/``
+     - ``qcache.v``, ``qbank.v``
+     - Final netlist of each level. In ``qcache.v`` each bank is an instance
+       of ``qbank``.
+   * - ``netlist/``
+     - ``qcache_flat.v``
+     - Both levels in one file. Each bank instance is bound to its own copy of
+       the partition (``qbank_u_bank0`` to ``qbank_u_bank3``), and the SRAMs
+       and the sensor are black boxes.
+   * - ``netlist/``
+     - ``qcache_flat_check.txt``
+     - The flat netlist check. The netlist must link with only the 30 SRAMs
+       and the sensor unresolved, and hold exactly the top's leaf cells plus
+       four times the partition's.
+   * - ``views/``
+     - ``qcache.lef``, ``qcache_ss.lib``, ``qcache_tt.lib``, ``qcache_ff.lib``
+     - The block's abstract and timing models, written from its final layout
+       and parasitics in one session a corner, from constraints without the
+       ports' driving cell
+   * - ``views/``
+     - ``qbank.lef``, ``qbank_ss.lib``, ``qbank_tt.lib``, ``qbank_ff.lib``
+     - The partition's abstract and timing models, those that the top was
+       built on
+   * - ``sdc/``
+     - ``qcache_func.sdc``, ``qcache_shift.sdc``, ``qbank_func.sdc``,
+       ``qbank_shift.sdc``
+     - Constraints by level and mode
+   * - ``spef/``
+     - ``qcache_ss.spef``, ``qcache_tt.spef``, ``qcache_ff.spef``,
+       ``qbank_ss.spef``, ``qbank_tt.spef``, ``qbank_ff.spef``
+     - Extracted parasitics by level and corner. ASAP7 has one RC corner, so
+       the three files of a level are copies of one extraction.
+   * - ``budgets/``
+     - ``qbank_budgets_func.csv``, ``qbank_budgets_shift.csv``
+     - The partition's port budgets by port group: the top's share, the bank's
+       share, the reference register, its mean clock arrival at SS and FF, and
+       the bound on the reset
+   * - ``budgets/``
+     - ``qbank_budget_func.sdc``, ``qbank_budget_shift.sdc``
+     - The same budgets as constraints, each with its reference pin
+   * - ``budgets/``
+     - ``qbank_boundary_slack.csv``
+     - Worst setup and hold at the boundary of each bank copy, by mode, taken
+       from the flat timing
+   * - ``sensor/``
+     - ``droop_sensor.lef``, ``droop_sensor_ss.lib``, ``droop_sensor_tt.lib``,
+       ``droop_sensor_ff.lib``, ``droop_sensor.sv``
+     - The sensor's abstract, Liberty and behavioural model
+   * - ``sensor/``
+     - ``droop_sensor_timing.txt``
+     - Every arc of the sensor as annotated in the top, checked against 200 ps
+       clock to output, 150 ps setup and 40 ps hold, with one path each way
+   * - ``timing/``
+     - ``flat_timing_func.txt``, ``flat_timing_shift.txt``
+     - Timing across both levels with extracted parasitics, at SS and FF
+   * - ``supply/``
+     - ``supply.csv``
+     - The ``VDD_SNS`` connection and wiring checks of the top, and the static
+       IR drop of every supply net at both levels with sign-off's verdict
+   * - the set itself
+     - ``MANIFEST.csv``
+     - Size and SHA-256 of every file, the commit (marked dirty when the work
+       tree has changes), the run, and notes on the parasitics, the verdicts
+       and the SRAM estimates
 
-Each Liberty view is written in a session that loads only its own corner, from
-constraints without a driving cell on the clock ports. The timing of paths
-through the SRAMs rests on the fakeram models, which exist at the typical
-corner only, so every figure that includes them is an estimate. Flat timing
-across both levels with extracted parasitics, in both modes, is run by
-``make signoff``.
+On the final layouts of runs r17 and r13 the flat netlist holds 61,004 leaf
+cells, which is 19,516 of the top and 10,372 in each bank copy, macros
+included.
+
+The block's own timing models are for placing it in the SoC. For sign-off of
+the SoC you time the block flat, from its netlists, parasitics and
+constraints, because a model hides the paths inside it. The project's
+flat timing (``make flat-timing-qcache``) reads the top's SPEF first and then
+the partition's SPEF once under each bank's instance path, all under one
+parasitic name, so that the two halves of each boundary net join at the bank
+pin. Read them in the same order when you run OpenSTA yourself, because a read
+of the top's file after the banks' starts each net afresh.
+
+Floorplan and pins
+------------------
+
+The outline follows from the partition's outline, fixed at RTL freeze
+(90.396 x 115.56 um). The macros stand as follows in run r17. Coordinates are
+in um from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Orientation
+     - Box
+   * - ``u_bank0``
+     - ``qbank``
+     - R0
+     - (1.080, 128.544) to (91.476, 244.104)
+   * - ``u_bank1``
+     - ``qbank``
+     - MY
+     - (236.844, 128.544) to (327.240, 244.104)
+   * - ``u_bank2``
+     - ``qbank``
+     - MX
+     - (1.080, 2.160) to (91.476, 117.720)
+   * - ``u_bank3``
+     - ``qbank``
+     - R180
+     - (236.844, 2.160) to (327.240, 117.720)
+   * - ``u_table0/u_sram``
+     - ``fakeram7_2048x39``
+     - MY
+     - (99.476, 74.640) to (119.806, 241.240)
+   * - ``u_table1/u_sram``
+     - ``fakeram7_2048x39``
+     - R0
+     - (208.514, 74.640) to (228.844, 241.240)
+   * - ``u_sensor``
+     - ``droop_sensor``
+     - R0
+     - (152.172, 105.120) to (176.172, 141.120)
+
+The spine runs from x = 91.476 to 236.844 um between the west and east banks.
+The channel between the north and south banks is 10.82 um (run r17).
+
+The pins are placed by the flow's pin placer on M4 and M6 along the west edge
+and on M5 and M7 along the north and south edges, at least two tracks apart.
+The table gives them as placed in the final layout of run r17. The placer
+places them again in every build, within the same regions. Take the exact
+positions from the layout that you integrate. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span along the edge (um)
+   * - North
+     - ``req0_*``
+     - 102
+     - M5 (72), M7 (30)
+     - x = 124.1 to 187.5
+   * - North
+     - ``req1_*``
+     - 102
+     - M5 (54), M7 (48)
+     - x = 143.4 to 200.2
+   * - North
+     - ``rsp0_*``
+     - 90
+     - M5 (71), M7 (19)
+     - x = 153.0 to 194.0
+   * - North
+     - ``rsp1_*``
+     - 90
+     - M5 (53), M7 (37)
+     - x = 156.6 to 197.2
+   * - North
+     - ``core_rst_n``
+     - 1
+     - M7
+     - x = 140.1
+   * - North
+     - ``core_clk``
+     - 1
+     - M5
+     - x = 236.8, at the east end of the spine
+   * - West
+     - ``ahb_h*``
+     - 90
+     - M6 (70), M4 (20)
+     - y = 117.7 to 128.5
+   * - West
+     - ``ahb_clk``
+     - 1
+     - M6
+     - y = 119.4
+   * - West
+     - ``ahb_rst_n``
+     - 1
+     - M6
+     - y = 126.9
+   * - South
+     - ``scan_in[47:0]``
+     - 48
+     - M5
+     - x = 91.8 to 236.8
+   * - South
+     - ``scan_out[47:0]``
+     - 48
+     - M5 (42), M7 (6)
+     - x = 91.5 to 235.4
+   * - South
+     - ``scan_en``, ``test_mode``
+     - 2
+     - M5
+     - x = 94.6 and 96.2
+   * - Top of the stack
+     - ``VDD``, ``VSS``
+     -
+     - M9
+     - The M9 straps of each net over the whole die
+   * - Top of the stack
+     - ``VDD_SNS``
+     -
+     - M9
+     - Three straps over the sensor, x = 154.172, 162.172 and 170.172, each
+       1.6 um wide, y = 106.32 to 139.92
+
+The north edge carries 386 pins, the west edge 92 and the south edge 98. The
+mesh pins lie over the spine between the two handle tables, and the AHB pins
+lie in the channel between ``u_bank2`` and ``u_bank0``.
+
+Bumps and supplies
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Connection
+   * - ``VDD``
+     - C4 bumps on the block's M9 mesh
+   * - ``VSS``
+     - C4 bumps on the M9 mesh, shared by the core and the sensor
+   * - ``VDD_SNS``
+     - One bump of its own over the sensor. It is a quiet supply for the
+       sensor alone and must be tied to no core rail, in the block or in the
+       package.
+
+The grid of the committed flow carries ``VDD`` and ``VSS`` on M8 and M9 meshes
+of 1.92 um straps, 6.0 um apart per net, with M7 stitches every 5.4 um per net
+down to the banks' M6 supply pins. The sensor has its own
+stack of ``VDD_SNS`` and ``VSS`` straps from its M6 pins to M9, and the core
+straps are cut over it and its halo.
+
+The bumps are 16 um pads. Their rows stand 24 um apart and alternate between
+``VDD`` and ``VSS``, with a pad every 48 um along a row and the rows of the two
+nets offset by 24 um, so each net has one pad in every 48 x 48 um and every
+bank has pads of both nets over it. Each pad is centred on an M9 strap of its
+own net and lands on the straps of that net under it, with three feed points
+on each strap, 6 um apart. The map is written from the grid by
+``scripts/write_bump_map.tcl`` into the ``[power]`` sources of
+``signoff/qcache.toml``, and the table gives the pad centres in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pads
+     - Rows (y)
+     - Pads along each row (x)
+     - Left out
+     - Feed points
+   * - ``VDD``
+     - 34
+     - 15.12, 63.12, 111.12, 159.12, 207.12
+     - 8.08, 56.08, 104.08, 152.08, 200.08, 248.08, 296.08
+     - (152.08, 111.12), over the sensor's stack
+     - 306
+   * - ``VSS``
+     - 34
+     - 39.12, 87.12, 135.12, 183.12, 231.12
+     - 35.08, 83.08, 131.08, 179.08, 227.08, 275.08, 323.08
+     - (179.08, 135.12), over the sensor's stack
+     - 291
+   * - ``VDD_SNS``
+     - 1
+     - 123.12
+     - 164.172, the centre of the sensor
+     -
+     - 6, on its straps at x = 162.172 and 170.172
+
+The five pads of the east ``VSS`` column are centred 5.24 um inside the east
+edge. They reach 2.76 um past it and land on two straps each. This is why
+``VSS`` has 291 feed points against 306 on ``VDD``. Check these pads against
+your package's bump rules before you take the map over.
+
+Note that this map belongs to the committed grid, which has not yet been routed
+in full. The layout of run r17, on which the current hand-off set rests, has
+the earlier grid (M8 and M9 straps of 1.6 um every 21.6 um, M7 every 10.8 um)
+and was judged in sign-off run s07 with the earlier map of 39 ``VDD`` and 28
+``VSS`` pads. Use the map above only with a layout built on the committed
+grid.
+
+Static IR drop
+^^^^^^^^^^^^^^
+
+The specification's limit of 3% on ``VDD`` is shared out between the levels,
+because their drops add. Each partition gets 1.0%, and the top gets 2.0% from
+the bumps to the partition pins and in its own grid. ``VDD_SNS`` is held to
+2%. Each SRAM counts as 3 mW and the sensor as 1 mW, and the logic takes the
+activity of the testbench's ``workload`` test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Limit
+     - Grid of run r17 (sign-off run s07)
+     - Committed grid (runs g01 and g02)
+   * - ``VDD``, top
+     - 2.0%
+     - 4.94% (over), at ``u_bank1``
+     - 1.37% (run g02)
+   * - ``VSS``, top
+     - 2.0%
+     - 5.95% (over), at ``u_bank0``
+     - 1.27% (run g02)
+   * - ``VDD_SNS``
+     - 2%
+     - 0.03%
+     - 0.04% (run g01)
+   * - ``VDD``, within ``qbank``
+     - 1.0%
+     - 0.66% (sign-off run s04)
+     - unchanged, the partition's grid is the same
+
+Runs g01 and g02 rebuilt the supply grid of run r17's final database in a
+scratch copy and ran the sign-off solver's own script from s07, with the same
+instance powers and the map written from the new grid. Their figures are
+estimates until the next whole sign-off run judges a top routed on the
+committed grid. With them the drop on ``VDD`` comes to 0.66% in the partition
+and 1.37% in the top, together 2.03% of the specification's 3%. The sign-off
+solver puts each bank's current into its M6 pins at the points nearest the
+bank's centre, so its figure for a bank also counts the drop along those pins
+to the nearest stitch.
 
 Clocks and resets
 -----------------
@@ -61,20 +386,99 @@ Clocks and resets
    :header-rows: 1
 
    * - Port
-     - Provide
+     - Edge, layer
+     - Period
+     - Description
    * - ``core_clk``
-     - The quadrant's mesh clock, 900 MHz (1,111 ps), a quarter of the
-       DDR5-7200 I/O clock. It enters on the north edge.
+     - North, M5
+     - 1,111 ps (900 MHz), 10,000 ps in shift
+     - The quadrant's mesh clock, a quarter of the DDR5-7200 I/O clock. It
+       clocks the mesh ports, the banks, the tables and the sensor.
    * - ``ahb_clk``
-     - The fabric clock, 400 MHz (2,500 ps), asynchronous to ``core_clk``. It
-       enters on the west edge with the AHB ports.
-   * - ``core_rst_n``, ``ahb_rst_n``
-     - Active low. Each may be asserted at any time, asynchronously, and must
-       be held for the minimum length that the Interface document gives.
+     - West, M6
+     - 2,500 ps (400 MHz), 10,000 ps in shift
+     - The fabric clock, asynchronous to ``core_clk``. It clocks the AHB
+       slave only.
 
-Both clocks run at 100 MHz in scan shift. The design synchronizes the release
-of each reset itself, so you need no reset synchronizer outside it. The effect
-of each reset alone is given in the Interface document.
+The clock trees were measured on the final layout of run r17 by the
+project's clock-tree target script. Insertion runs from the clock port to the
+latest register, counted into each bank through its view, and skew is between
+any two register or macro clock pins of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at SS
+     - Insertion at FF
+     - Skew at SS
+     - Skew at FF
+     - Sinks
+   * - ``core_clk``, top
+     - 512.6 ps
+     - 315.5 ps
+     - 125.3 ps, over the specification's 111 ps
+     - 85.6 ps
+     - 5,446
+   * - ``ahb_clk``, top
+     - 210.2 ps
+     - 117.5 ps
+     - 24.2 ps
+     - 12.6 ps
+     - 109
+   * - ``core_clk`` within ``qbank`` (run r13)
+     - 253.2 ps
+     - 146.7 ps
+     - 52.0 ps
+     - 33.0 ps
+     -
+
+The specification allows 556 ps of insertion at the top and 333 ps within the
+partition. The committed flow delays the early branches of the ``core_clk``
+register tree. On global-route estimates it gives 102.0 ps of
+skew and 575.3 ps of insertion (runs r21 and r22). That insertion is over
+556 ps, as it was on the estimates of run r15, whose route (run r17) then
+measured 512.6 ps after extraction. The flow has not been routed, and no
+extracted figure exists for it yet.
+
+The port budgets count from the mean clock arrival at the block's own
+registers, not from the clock pin. At the top the reference register of the
+``core_clk`` budgets was clocked 423 ps after the port edge at SS (run r17,
+sign-off run s07). Clock the registers on your side of each port at that same
+moment, which means you balance your tree to the block's insertion delay
+rather than to its clock pin.
+
+Each reset is active low, asserts asynchronously and releases through a
+synchronizer in its own domain, so you need no reset synchronizer outside the
+block. Each partition synchronizes the core reset again, beside the bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge, layer
+     - Minimum length
+     - While asserted and after release
+   * - ``core_rst_n``
+     - North, M7
+     - 8 cycles of ``core_clk`` and 4 of ``ahb_clk``
+     - ``reqN_ready`` and ``rspN_valid`` fall with the reset. The request
+       ports stay not ready after the release until the bank state and both
+       handle tables are cleared, at most 2,100 cycles of ``core_clk``.
+   * - ``ahb_rst_n``
+     - West, M6
+     - 8 cycles of ``core_clk`` and 4 of ``ahb_clk``
+     - ``ahb_hreadyout`` is low until its synchronizer releases, so a
+       transfer in the first cycle after the reset waits in its address
+       phase.
+
+The minimum length is 10 ns at the nominal clocks. It covers the two-flop
+synchronizers in both directions of the AHB handshake, which lets both halves
+see a transfer that was in flight. The effect of each reset alone is given in
+the Interface document, section Resets. The constraints bound the paths from
+both reset pins to one ``core_clk`` period (1,111 ps) with no hold check,
+which keeps the asynchronous fall of ``reqN_ready`` and ``ahb_hreadyout``
+prompt.
 
 Port budgets
 ------------
@@ -84,74 +488,95 @@ Port budgets
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
+     - Input delay, max and min
+     - Output delay, max and min
+     - Driver and load assumed
    * - ``req0_*``, ``req1_*``, ``rsp0_*``, ``rsp1_*``
      - ``core_clk``
-     - 450 ps
-     - 450 ps
+     - 450 ps, 0
+     - 450 ps, 0
+     - BUFx4_ASAP7_75t_R, 5 fF
    * - ``ahb_h*``
      - ``ahb_clk``
-     - 1,250 ps
-     - 1,250 ps
+     - 1,250 ps, 0
+     - 1,250 ps, 0
+     - BUFx4_ASAP7_75t_R, 10 fF on ``ahb_hrdata``, ``ahb_hreadyout`` and
+       ``ahb_hresp``
+   * - ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` except bit 15
+     - ``core_clk``
+     - half the period, 555.5 ps in ``func`` and 5,000 ps in ``shift``, 0
+     - the same
+     - BUFx4_ASAP7_75t_R, 5 fF
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``ahb_clk``
+     - half the period, 1,250 ps in ``func`` and 5,000 ps in ``shift``, 0
+     - the same
+     - BUFx4_ASAP7_75t_R, 5 fF
+   * - ``core_rst_n``, ``ahb_rst_n``
+     - none
+     - bounded to 1,111 ps from the pin in ``func`` and 10,000 ps in
+       ``shift``, no hold check
+     -
+     - BUFx4_ASAP7_75t_R
 
-The budgets count from the mean clock arrival at the port registers, and they
-hold in ``func`` at the SS corner with 30 ps of setup uncertainty. Every mesh
-port is registered at the boundary, so the outside share is yours alone.
+The mesh and AHB budgets are the same in both modes. They count from the mean
+clock arrival at the port registers and hold at SS with 30 ps of setup
+uncertainty and 5% OCV. At a mesh port 1,111 - 450 - 30 = 631 ps remain inside
+the block, and at an AHB port 2,500 - 1,250 - 30 = 1,220 ps. The scan ports
+have a budget in ``func`` too, because the ASAP7 scan flop times its scan
+input in every mode. Sign-off checks the constraints against these drivers and
+loads and against the specification's budgets.
 
-Supplies
---------
+The partition's ports are budgeted once for all four placements, with 60% of
+the period outside the partition (667 ps) and 40% inside (444 ps), both from
+the mean clock arrival at the bank's registers, with a BUFx4_ASAP7_75t_R
+driver and 5 fF load. Flat timing across both levels on the final layouts of
+runs r17 and r13 meets them at every copy.
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Connection
-   * - ``VDD``
-     - C4 bumps that land on the block's M9 mesh
-   * - ``VSS``
-     - C4 bumps on M9, shared by the core and the sensor
-   * - ``VDD_SNS``
-     - One bump of its own above the sensor, at the centre of the block. It
-       is a quiet supply for the sensor alone and must be tied to no core
-       rail, in the block or in the package.
+   * - Mode
+     - Worst boundary setup
+     - Worst boundary hold
+   * - ``func``
+     - +4.5 ps, into ``u_bank0`` at SS
+     - +11.9 ps, into ``u_bank0`` at FF
+   * - ``shift``
+     - +8,879.9 ps
+     - +34.6 ps, into ``u_bank0`` at FF
 
-The block's static drop is held to 3% on ``VDD`` (1.0% inside each partition
-and 2.0% in the top) and 2% on ``VDD_SNS``, counted from the bumps. The figures
-assume 3 mW for each of the 30 SRAMs and 1 mW for the sensor, and they are not
-yet measured.
-
-Floorplan and pins
-------------------
-
-The outline is a rectangle of 328.32 x 246.24 um, which follows from the
-partition outline fixed at RTL freeze (90.396 x 115.56 um). Take the exact
-outline from the LEF of the build that you integrate.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-   * - North, over the central spine
-     - ``req*``, ``rsp*``, ``core_clk``, ``core_rst_n``
-   * - West, in the channel between the two west partitions
-     - ``ahb_*``, ``ahb_clk``, ``ahb_rst_n``
-   * - South, under the central spine
-     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-
-The block routes signals on M1 to M7 and carries its power meshes on M8 and M9,
-so no chip-level signal route may cross it. The sensor at the centre has its
-own power stack from its bump to M6, and the core straps are cut over it.
-
-Scan
+Test
 ----
 
-The block has 48 scan chains of at most 600 flops each, 16 in the top and 8 in
-each partition. They map to ``scan_in[47:0]`` and ``scan_out[47:0]`` as the
-Interface document gives. Every chain inverts, because the scan flops have only
-a QN output. Chain 15 holds the ``ahb_clk`` flops and is shifted by
-``ahb_clk``, and every other chain is shifted by ``core_clk``.
+The block has 48 scan chains, 16 at the top and 8 in each bank, and every
+flop except those of the reset synchronizers is a scan flop. Every chain
+inverts, because the scan flops have only a QN output. Top port
+``16 + 8b + c`` carries chain ``c`` of bank ``b``, as the Interface document
+gives in section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops a chain
+   * - top chains 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``core_clk``
+     - 363, and 355 in chain 9 (run r17)
+   * - top chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``ahb_clk``
+     - 107 (run r17)
+   * - bank ``b``, chains 0 to 7
+     - ``scan_in[16 + 8b + 7 : 16 + 8b]``, ``scan_out`` alike
+     - ``core_clk``
+     - 401 (run r13)
+
+The specification's limit is 600 flops a chain, and no chain mixes the two
+clock domains.
 
 .. list-table::
    :header-rows: 1
@@ -169,29 +594,163 @@ a QN output. Chain 15 holds the ``ahb_clk`` flops and is shifted by
      - 1
      - both at 100 MHz
 
+``scan_out`` is defined only in test mode. Outside it each bit shows the last
+flop of its chain, which is often a data flop without reset and can stay
+unknown after reset. You must not read ``scan_out`` while ``test_mode`` is 0.
+With ``test_mode`` and ``scan_en`` at 1, every bit is known once its chain has
+shifted known data for the chain's length, at most 600 cycles. The
+four-state check that ``make signoff`` runs on the final netlists holds this
+rule, and passes on those of run r17.
+
 While ``test_mode`` is 1, the reset pins reach the flops directly, past the
-reset synchronizers, so the tester controls every reset. Clock gates are opened
-by ``scan_en``.
+reset synchronizers, so the tester controls every reset and must hold it
+steady through the shift. Clock gates are opened by ``scan_en``. A shift
+simulation of every chain through both levels' final netlists
+(``make scan-shift-qcache``) passed on all 48 chains in run r17.
 
 Droop sensor
 ------------
 
-The project writes the sensor's views from the power team's figures. The LEF is
-24 x 36 um with its signal pins on M5 along the south edge, ``VDD_SNS`` and
-``VSS`` on M6, and M1 to M5 obstructed over the whole outline. The Liberty
-views at SS, TT and FF give the outputs 200 ps after the clock pin, and the
-inputs 150 ps setup and 40 ps hold. The behavioural model reads its droop code
-from a variable in a testbench package. If the power team delivers views of its
-own, compare them with these before you replace them, because the block is
-timed to these figures.
+``u_sensor`` is the power team's droop sensor, a black box of 24 x 36 um at
+the die centre. No cell lies within its 5 um halo, and its LEF obstructs M1 to
+M5 over its whole outline. The project writes its LEF, its Liberty at SS, TT
+and FF, and the behavioural model that the testbench drives, from the power
+team's figures. Software reads the sensor and sets its threshold through the
+``SENSOR_CODE`` and ``SENSOR_CONTROL`` registers (Interface document, section
+AHB-Lite slave).
 
-Open items
-----------
+.. list-table::
+   :header-rows: 1
 
-The following are not settled at the time of this build, and the README tracks
-each of them:
+   * - Pins
+     - Direction
+     - Layer
+     - Timing, from the sensor's ``clk`` pin
+   * - ``clk``
+     - in
+     - M5, south edge
+     - ``core_clk``
+   * - ``threshold[9:0]``, ``enable``
+     - in
+     - M5, south edge
+     - 150 ps setup, 40 ps hold
+   * - ``code[9:0]``, ``code_valid``, ``alarm``
+     - out
+     - M5, south edge
+     - 200 ps after the edge at the smallest load of the SS view
+   * - ``VDD_SNS``
+     - supply
+     - M6, four straps
+     -
+   * - ``VSS``
+     - ground
+     - M6, four straps
+     -
 
-* The design has not passed ``make signoff`` at either level. The top has no
-  GDS yet, because its detailed route has not finished.
-* Timing and power that include the SRAMs rest on typical-only models and are
-  estimates.
+The hand-off script times the sensor's interface in the top against this
+Liberty. On the final layout of run r17 the paths into ``threshold`` have
++605.3 ps of setup slack at SS and +20.0 ps of hold slack at FF, and the paths
+from the outputs +654.8 ps of setup at SS and +95.1 ps of hold at FF. The
+output arcs, with their loads in the layout, read 196.1 to 205.0 ps at SS.
+The banks stop issuing operations 2.82 cycles after the alarm output changes
+(the testbench's ``alarm`` test in sign-off run s07), within the
+specification's 4 cycles.
+
+``VDD_SNS`` rises from its bump through a stack of its own to the sensor's M6
+pins. It must connect exactly the sensor's ``VDD_SNS`` pin and its own port,
+and every shape of it must lie over the sensor and its halo. On the final
+layout of run r17 the net connects ``u_sensor/VDD_SNS`` and the port alone,
+with 86 shapes, none outside the sensor and its halo. The sensor is taken as a
+1 mW load. If the power team delivers views of its own, compare them with
+these before you replace them, because the block is timed to these figures.
+
+Power
+-----
+
+The power figures come from sign-off's power check, with the activity of the
+testbench's ``workload`` test. That test configures 64 queues, 16 in each
+bank, with rings of 16 entries, warms up for 300 cycles and then measures over
+2,000 cycles, in which each port sends one operation per cycle and the two
+ports send to different banks. The power window is the measured span, 7,011.7
+to 9,235.7 ns of the simulation, in sign-off runs s04 and s07 alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Run
+     - Counted
+   * - ``qbank``, each copy
+     - 46.3 mW
+     - sign-off run s04, on the layout of run r13
+     - The bank's cells and its 7 SRAMs
+   * - ``qcache``, top alone
+     - 20.9 mW
+     - sign-off run s05, on the layout of run r14
+     - The top's own cells and macros, without the banks
+   * - ``qcache`` with its four banks
+     - 206.3 mW
+     - sign-off run s07, on the layout of run r17
+     - The top and each bank at its own 46.31 mW
+
+All three are estimates, because they rest on the typical-only SRAM models.
+Power at other workloads and dynamic IR drop have not been measured.
+
+Known limits
+------------
+
+Timing and power through the SRAMs rest on the fakeram models, which exist at
+the typical corner only. The constraints derate the SRAMs' cell delays by 10%
+early and late, against 5% on every other cell and net, and every figure that
+includes them is an estimate.
+
+The items below stand in ``signoff/pending``. Read that file for the current
+list and the full figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - ``qcache`` setup and hold
+     - Setup -13.1 ps at SS in ``func``, at one lookup register behind an
+       early clock gate. Hold -12.5 ps at SS, -6.6 ps at TT and -8.9 ps at
+       FF, from ``scan_in[3]`` and ``scan_in[10]`` into late response
+       registers.
+     - run r17 without its ECO, sign-off run s07
+   * - ``qcache`` slew
+     - 2 pins over 320 ps at SS, worst 341.8 ps
+     - run r17, sign-off run s07
+   * - ``qcache`` clock pin slew at TT
+     - 11 of 5,548 clock pins over 60 ps, worst 137.1 ps
+     - run r17, sign-off run s07
+   * - ``qcache`` static IR drop
+     - 4.94% on ``VDD`` and 5.95% on ``VSS`` against 2.0%. The committed grid
+       reads 1.37% and 1.27% in runs g01 and g02, which are estimates until
+       the next whole sign-off run.
+     - sign-off run s07
+   * - ``core_clk`` skew at the top
+     - 125.3 ps at SS against 111 ps. Every other target passes at both
+       levels.
+     - runs r17 and r13
+   * - floorplan check of the top
+     - Not held in CI. It passes on the stitched top of run r09.
+     - run r09
+
+Other limits that you should know:
+
+* The layout of run r17 is the route without the ECO's edits. The ECO stage
+  that should mend its setup, hold and slew misses stopped on a pin without
+  access point, and its revised form has not yet finished on a full route.
+* Sign-off's DRC of the top ran on 165 of the die's 825 windows (sign-off run
+  s07). LVS and the routing check passed.
+* The committed grid and bump map, and the branch delays of the ``core_clk``
+  tree, are not yet in a routed layout. The hand-off set that ``make
+  handoff`` writes today rests on run r17, with the earlier grid and tree.
+* The sensor's Liberty starts its load index at 2.88 fF, so a lightly loaded
+  code bit reads a clock to output of 196.1 ps at SS, extrapolated below the
+  table, against the 200 ps of the power team's figure.
+* Each level's three SPEF files are one extraction, because the ASAP7
+  platform has one RC corner.

@@ -13,7 +13,7 @@ fail() {
 
 # Check the tools and inputs
 # A missing input stops the set, and nothing is taken from an earlier stage.
-for tool in sta python3 git; do
+for tool in sta openroad python3 git; do
   command -v $tool >/dev/null || fail "missing tool $tool"
 done
 [[ -n ${FLOW_HOME:-} && -d $FLOW_HOME/platforms/asap7 ]] || fail "no ASAP7 platform under FLOW_HOME"
@@ -64,6 +64,14 @@ cp build/qcache/6_final.v "$out/netlist/qcache.v"
 cp build/qbank/6_final.v "$out/netlist/qbank.v"
 cp build/qbank/views/qbank.lef build/qbank/views/qbank_{ss,tt,ff}.lib "$out/views/"
 cp constraints/qcache_{func,shift}.sdc constraints/qbank_{func,shift}.sdc "$out/sdc/"
+
+# Write the top's abstract and timing models, one corner a session
+for corner in SS TT FF; do
+  echo "handoff: writing the top's views at $corner"
+  CORNER=$corner VIEWS="$out/views" openroad -threads 1 -no_init -exit scripts/handoff/top_views.tcl \
+    > "$out/views/qcache_views_$corner.log" 2>&1 || fail "the top's views at $corner, see $out/views/qcache_views_$corner.log"
+  rm "$out/views/qcache_views_$corner.log"
+done
 
 # Copy each level's parasitics once per corner
 # ASAP7 has one RC corner, so one extraction serves SS, TT and FF.
