@@ -122,3 +122,41 @@ Reading
 - The two sign-off misses of r17's timing lie on the tree's spread too: the
   setup miss is captured behind an early lookup gate, and the hold misses
   are scan inputs into late registers (see the record of r17).
+
+The tree builder's own balancing (runs r23 and r24)
+---------------------------------------------------
+
+Two options of ``clock_tree_synthesis`` were tried on r22's scan database,
+in a scratch copy at 3 threads, before more hand-placed delay was added.
+
+* ``-balance_levels`` (run r23): the tree builder answers
+  ``[WARNING CTS-0132] -balance_levels is obsolete.`` and builds the same
+  tree; the database after the tree stage had the same MD5 as r22's.
+* ``-no_insertion_delay`` (run r24): the tree builder then balances each
+  clock gate as a plain sink, without the latency of the tree behind it.
+  The registers' spread before the branch delays widened from 429.0 to
+  542.8 ps (r22) to 305.5 to 527.1 ps, the branch delays at the tree stage
+  grew from 11 buffers to 253 and still left 380.3 to 677.8 ps, and hold
+  repair after the tree put in 1,253 buffers against r22's 534. The run was
+  stopped at global route.
+
+The default, in which the tree builder counts a gate's own tree into its
+latency, stays, with the branch delays of ``flow/qcache/branches.tcl`` on
+top of it.
+
+Where the hold buffers go
+-------------------------
+
+r22's 796 hold buffers form 697 chains. Traced through the combinational
+cells from each chain's first buffer, 450 chains start at a top register
+and 223 at an input port (24 go deeper than eight cells). At their far end,
+347 end at a register's ``D``, 238 at a scan input ``SI`` (one scan hop
+each), 79 at a handle table's inputs, and only 4 at a bank's pins. The
+hold buffers therefore mend the spread of the top's own register tree and
+the ports' budget, not a latency gap to the banks: the tree stage puts the
+banks' pins 3.7 ps ahead of the register tree's mean (``banks -3.7 ps after
+the register tree``), from the banks' own insertion of 230.4 ps at SS in
+their views. An input port launches at the registers' mean arrival with no
+minimum delay, so every port register clocked later than the mean needs
+its hold made up on the port's path. In r22's last branch round at global
+route the latest registers arrived at 604.1 ps against a median of 531.6 ps.
