@@ -370,6 +370,60 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - not run
      - same figures as r21: 11 + 80 branch delay buffers, 796 hold
        buffers, skew 102.0 ps and insertion 575.3 ps estimated
+   * - g01
+     - working copy before acbf2ec
+     - ``qcache``
+     - r17's final layout with its supply grid rebuilt (M8/M9 1.92 um at
+       6.0 um), and sign-off's static drop script of s07 on it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR 2.11% VDD, 2.20% VSS, 0.04% VDD_SNS
+   * - g02
+     - acbf2ec
+     - ``qcache``
+     - as g01, with M7 stitches every 5.4 um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR 1.37% VDD, 1.27% VSS
+   * - e03
+     - fa69bf6 (working copy)
+     - ``qcache``
+     - the ECO stage on r17's route, no DEF round trip, 6 threads in a
+       scratch copy; stopped by hand in the first pass of detailed route
+       to leave memory to r25
+     - -13.1 before; its one endpoint repaired
+     - 
+     - -16.8 at SS before; 36 endpoints repaired
+     - 
+     - 1,064 markers at 40% of the first pass (25 min)
+     - 62 cells added, 5 resized; 391 nets rerouted
+   * - r23
+     - db723c4 with ``-balance_levels``
+     - ``qcache``
+     - tree stage in a scratch copy at 3 threads
+     - +44.4 after the tree
+     - 0
+     - +6.6
+     - 
+     - not run
+     - obsolete option (CTS-0132); same database as r22
+   * - r24
+     - db723c4 with ``-no_insertion_delay``
+     - ``qcache``
+     - tree stage in a scratch copy at 3 threads; stopped in global route
+     - +21.3 after the tree
+     - 0
+     - +6.9
+     - 
+     - not run
+     - 253 branch delay buffers and 1,253 hold buffers after the tree (r22:
+       11 and 534)
 
 Records
 -------
@@ -391,6 +445,7 @@ Records
    e02_top_eco
    r17_top_route
    r18_r21_branch_balance
+   g01_g02_top_grid
    rtl_freeze
    bench_and_mutants
    target_scripts
