@@ -23,7 +23,7 @@ test:
 # of them did. The partition's views come from its routed database, so the
 # top is built after them.
 SIGNOFF_STEPS := signoff-qbank targets-qbank scan-shift-qbank \
-	signoff-qcache targets-qcache floorplan-qcache scan-shift-qcache flat-timing-qcache four-state four-state-final handoff
+	signoff-qcache targets-qcache check-floorplan-qcache scan-shift-qcache flat-timing-qcache four-state four-state-final handoff
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \

@@ -1,9 +1,9 @@
 # Project checks across the hierarchy
 
-.PHONY: scan-shift-qcache floorplan-qcache
+.PHONY: scan-shift-qcache check-floorplan-qcache
 
 # Hold the stitched top to the floorplan and scan targets, as CI does the partition
-floorplan-qcache: build/qcache/5_scan.odb
+check-floorplan-qcache: build/qcache/5_scan.odb
 	openroad -exit -no_init -threads 4 -db build/qcache/5_scan.odb scripts/check_floorplan.tcl
 
 scan-shift-qcache: build/qcache/reports/scan_shift.txt
