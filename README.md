@@ -83,12 +83,14 @@ uses `rumur` from Debian's packages and installs it if it is missing.
 | `make model` | Model-checks the queue protocol and the bank pipeline (outside CI, about five minutes). |
 | `make place-qbank`, `make place-qcache` | Synthesis, floorplan, power grid and placement of a level, in `build/LEVEL/`. |
 | `make route-qbank`, `make final-qbank`, `make views-qbank` | Clock tree, routing, fill and GDS of the partition, and its views for the top. |
-| `make eco-qbank`, `make eco-qcache` | Extracts the routed level and, where anything misses, repairs it on the routed database and reroutes the changed nets: setup and hold (with a delay cell before any pin that hold repair leaves), slew and capacitance with `test_mode` freed, ports that meet logic without a buffer, and clock pins over 60 ps at TT (their net is split). At the top it first reads the routed layout back over the partition's current views; its reroute covers the whole die, takes about as long as a full route and has stopped on pins without access point (runs e02, r17). The final stage reads its database. |
+| `make eco-qbank`, `make eco-qcache` | Extracts the routed level and, where anything misses, repairs it on the routed database itself and reroutes only the changed nets and the nets over new cells: setup, hold at FF and SS (with a delay cell before any pin that hold repair leaves), slew and capacitance with `test_mode` freed, ports that meet logic without a buffer, and clock pins over 60 ps at TT (their net is split). At the top it first checks that the partition views are those the top was built on. On a pin without access point it unroutes the nets around it and routes once more. The final stage reads its database. |
 | `make scan-shift-qbank`, `make scan-shift-qcache` | Shifts a pattern through every chain of a level's final netlist and checks it at `scan_out`. |
 | `make targets-qbank`, `make targets-qcache` | Measures the targets that `signoff` does not judge (utilization, SLVT share, aspect, channels, `VDD_SNS`, clock skew and insertion) on the final layout. |
-| `make four-state` | Simulates the top in Icarus from an unknown state and fails if a control output is unknown after reset. |
+| `make four-state`, `make four-state-final` | Simulates the top in Icarus from an unknown state, on the RTL or on both levels' final netlists, and fails if a functional control output is unknown after reset or a scan output is unknown after a shift in test mode. |
+| `make check-floorplan-qcache` | Holds the stitched top to the floorplan and scan targets, as CI does the partition. |
 | `make flat-timing-qcache` | Times the paths across the partition boundary on both levels' final netlists and parasitics, in both modes at SS and FF. |
-| `make signoff` | Builds every level to GDS and runs `signoff` and all of the checks above, and fails if any of them fails. It takes hours and runs outside CI. |
+| `make handoff` | Writes the hand-off set of the final layouts that sign-off judged into `build/handoff/` (GDS, netlists and a flat netlist, LEF and Liberty of both levels, SDC, SPEF, partition budgets, sensor views, flat timing, supply evidence) and its manifest, a copy of which is `runs/handoff_manifest.csv`. |
+| `make signoff` | Builds every level to GDS and runs `signoff`, all of the checks above and the hand-off, and fails if any of them fails. It takes hours and runs outside CI. |
 
 `build/` is best made a link to a folder outside the checkout. Each stage
 saves its database, and reruns only when the content of its inputs changes.
@@ -104,6 +106,6 @@ saves its database, and reruns only when the content of its inputs changes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts by stage and level, driven by make |
 | `signoff/` | Sign-off configuration, locked limits and open items |
-| `scripts/` | The project's own checks: floorplan and scan targets, layout and clock targets, scan shift, four-state simulation, flat timing |
+| `scripts/` | The project's own checks: floorplan and scan targets, layout and clock targets, scan shift, four-state simulation, flat timing; the bump map and the hand-off set |
 | `doc/` | Specification, interface, integration notes, review table, models |
 | `runs/` | Run table, run records and layout pictures |
