@@ -786,11 +786,16 @@ so they are meshes of the widest straps that the deck allows.
      - 0.288 um
      - 5.4 um
      - 5%
-   * - M7
+   * - M7, over the banks
      - vertical
      - 0.544 um
      - 5.4 um
      - 10%
+   * - M7, elsewhere
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - 5%
    * - M8
      - horizontal
      - 1.92 um
@@ -809,7 +814,9 @@ in all, and every bank has bumps of both nets over it. A pad is centred on an
 M9 strap of its own net and lands on the three straps of that net under it.
 The two pads that would cover the sensor's stack are left out. The bump map
 in the sign-off configuration is written from the grid by
-``scripts/write_bump_map.tcl``.
+``scripts/write_bump_map.tcl``. The M7 stitches stand closer over the banks,
+where the current enters their M6 pins, than over the spine, where the top's
+signals and clock tree use M7.
 
 The expected drop on ``VDD`` at the bank density is as follows. A bump feeds
 6.3 uA/um2 x 2,304 um2 = 14.6 mA. Each mesh layer has 0.401 / 0.32 = 1.25

@@ -14,16 +14,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 # Rails and M5/M6 straps feed the spine's cells as in the banks. M7 stitches
 # cross the banks' M6 pins, and the M8/M9 mesh carries the bumps' current, with
 # its supply pins on M9. The via pitches keep V6 and V8 to the deck's spacing.
-# Each bank draws about 66 mA, so the stitches stand every 5.4 um per net,
-# which takes a fifth of M7 (signals use 5% of it). M8 and M9 carry no signal,
-# so their straps take the widest legal form: 1.92 um (the deck allows 2.0)
-# at the 1.08 um spacing of wide metal, a third of each layer for each net.
+# M8 and M9 carry no signal, so their straps take the widest legal form:
+# 1.92 um (the deck allows 2.0) at the 1.08 um spacing of wide metal, a third
+# of each layer for each net.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.804 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 4.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 4.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 1.0 -nets {VDD VSS}
 add_pdn_connect -grid core -layers {M1 M2}
@@ -34,9 +33,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Hook up the banks
-# Their supply pins are the M6 straps, which the M7 stitches cross.
+# Their supply pins are the M6 straps, which the M7 stitches cross. Each bank
+# draws about 66 mA, so over the banks the stitches stand every 5.4 um per
+# net. Over the spine they keep 10.8 um, since the clock tree there lost
+# 12 to 25 ps on routed estimates when its M7 shrank by a tenth.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells qbank
+add_pdn_stripe -grid bank -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0 -nets {VDD VSS}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8}
 
 # Hook up the handle tables
 define_pdn_grid -name table -voltage_domains CORE -macro -cells $table_master \
