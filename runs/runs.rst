@@ -424,6 +424,86 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - not run
      - 253 branch delay buffers and 1,253 hold buffers after the tree (r22:
        11 and 534)
+   * - s08
+     - 9f2c756
+     - ``qbank``
+     - whole ``signoff run -j 2 --record`` on r13's layout with the
+       partition's outline as a locked goal
+     - +48.6
+     - 0
+     - +6.6
+     - 
+     - passed
+     - SIGNOFF PASS; die 10,446 um2 (goal at most 10,446.5)
+   * - r25
+     - acbf2ec
+     - ``qcache``
+     - grid, placement, tree, global and detailed route by make in the main
+       build at 14 threads (3 h 51 min of detailed route)
+     - +10.1 at global route, +2.4 extracted
+     - 0
+     - +4.7 at global route, -12.9 extracted at FF
+     - none
+     - 0 router markers after 8 passes
+     - 19,957 routed; 214 branch delay and 1,004 hold buffers
+   * - r26
+     - acbf2ec with the grid of 15b67b7
+     - ``qcache``
+     - global route of r25's tree database with the M7 stitches dense over
+       the banks only, scratch copy at 3 threads
+     - +10.6 at global route
+     - 0
+     - -1.4
+     - none
+     - not run
+     - 125 branch delay and 902 hold buffers; skew 104.9 ps and insertion
+       587.0 ps estimated
+   * - g03
+     - 15b67b7 (working copy)
+     - ``qcache``
+     - r17's final layout with the grid of 15b67b7, sign-off's static drop
+       script of s07
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR 1.25% VDD, 1.48% VSS
+   * - e04
+     - fa69bf6
+     - ``qcache``
+     - the ECO stage by make on r25's route at 14 threads; stopped at the
+       start of the second pass of detailed route
+     - +2.4 before
+     - 
+     - -8.9 at SS and -12.9 at FF before; 104 endpoints repaired
+     - 
+     - 3,459 markers after the first pass (32.7 min)
+     - 138 cells added, 7 resized; 444 nets rerouted
+   * - s09
+     - 9f2c756 (flow of acbf2ec)
+     - ``qcache``
+     - whole ``signoff run -j 8`` on r25 without its ECO, in a scratch copy
+       without the partition's sign-off report
+     - met
+     - 
+     - -4.2 at FF
+     - 
+     - routing, LVS and DRC (165 of 825 windows) passed; levels and
+       record failed for want of the partition's report in the copy
+     - slew 25 pins over, clock pins 22 over at TT; IR read without the
+       banks' power (see s09b)
+   * - s09b
+     - 9f2c756 (flow of acbf2ec)
+     - ``qcache``
+     - ``signoff run --only power,ir -j 8`` on r25 without its ECO, with the
+       partition's report of s08
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power 206.9 mW; IR 1.37% VDD, 1.27% VSS, 0.04% VDD_SNS
 
 Records
 -------
@@ -446,6 +526,7 @@ Records
    r17_top_route
    r18_r21_branch_balance
    g01_g02_top_grid
+   r25_top_route_new_grid
    rtl_freeze
    bench_and_mutants
    target_scripts
