@@ -12,11 +12,13 @@ carries its power meshes on M8 and M9, and no chip-level signal route may cross
 it. Its supplies come from C4 bumps on M9.
 
 The design is not signed off. The partition passed its whole sign-off (sign-off
-run s04, on the layout of run r13). The top was routed without a marker in run
-r17, and its sign-off run s07 failed on static IR drop and left setup, hold,
-slew and clock-pin slew open. Every open item stands in ``signoff/pending``
-with its figure, and `Known limits`_ summarizes them. Figures that include the
-SRAMs are estimates, because the SRAM models are typical only.
+runs s04 and s08, on the layout of run r13). The top was rebuilt on a grid
+sized for the banks' current and routed without a marker in run r25. Sign-off
+of that route without the ECO's edits (runs s09 and s09b) met setup and the
+static IR drop share, and left hold at FF, slew and clock-pin slew open.
+Every open item stands in ``signoff/pending`` with its figure, and `Known
+limits`_ summarizes them. Figures that include the SRAMs are estimates,
+because the SRAM models are typical only.
 
 Hand-off set
 ------------
@@ -351,22 +353,27 @@ activity of the testbench's ``workload`` test.
    * - Net
      - Limit
      - Grid of run r17 (sign-off run s07)
-     - Committed grid (runs g01 and g02)
+     - Grid of run r25 (sign-off run s09b)
+     - Committed grid (run g03, estimate)
    * - ``VDD``, top
      - 2.0%
      - 4.94% (over), at ``u_bank1``
-     - 1.37% (run g02)
+     - 1.37%, at ``u_bank1``
+     - 1.25%
    * - ``VSS``, top
      - 2.0%
      - 5.95% (over), at ``u_bank0``
-     - 1.27% (run g02)
+     - 1.27%
+     - 1.48%
    * - ``VDD_SNS``
      - 2%
      - 0.03%
-     - 0.04% (run g01)
+     - 0.04%
+     - not run
    * - ``VDD``, within ``qbank``
      - 1.0%
      - 0.66% (sign-off run s04)
+     - 0.66% (sign-off run s08)
      - unchanged, the partition's grid is the same
 
 Runs g01 and g02 rebuilt the supply grid of run r17's final database in a
@@ -714,41 +721,40 @@ list and the full figures.
    * - Item
      - Figure
      - Run
-   * - ``qcache`` setup and hold
-     - Setup -13.1 ps at SS in ``func``, at one lookup register behind an
-       early clock gate. Hold -12.5 ps at SS, -6.6 ps at TT and -8.9 ps at
-       FF, from ``scan_in[3]`` and ``scan_in[10]`` into late response
-       registers.
-     - run r17 without its ECO, sign-off run s07
+   * - ``qcache`` hold
+     - -4.2 ps at FF at 6 of 11,706 endpoints, lookup registers of port 1.
+       Setup, and hold at SS and TT, are met.
+     - run r25 without its ECO, sign-off run s09
    * - ``qcache`` slew
-     - 2 pins over 320 ps at SS, worst 341.8 ps
-     - run r17, sign-off run s07
+     - 25 pins over 320 ps at SS, worst 359.3 ps
+     - run r25, sign-off run s09
    * - ``qcache`` clock pin slew at TT
-     - 11 of 5,548 clock pins over 60 ps, worst 137.1 ps
-     - run r17, sign-off run s07
-   * - ``qcache`` static IR drop
-     - 4.94% on ``VDD`` and 5.95% on ``VSS`` against 2.0%. The committed grid
-       reads 1.37% and 1.27% in runs g01 and g02, which are estimates until
-       the next whole sign-off run.
-     - sign-off run s07
+     - 22 of 5,548 clock pins over 60 ps, worst 220.0 ps
+     - run r25, sign-off run s09
    * - ``core_clk`` skew at the top
-     - 125.3 ps at SS against 111 ps. Every other target passes at both
-       levels.
-     - runs r17 and r13
-   * - floorplan check of the top
-     - Not held in CI. It passes on the stitched top of run r09.
-     - run r09
+     - 111.4 ps at SS against 111 ps, with insertion 553.8 ps. Every other
+       target passes at both levels.
+     - runs r25 and r13
+   * - flat timing in ``func``
+     - Boundary setup -64.3 ps at SS on ``scan_in[31]`` into ``u_bank1``.
+       ``shift`` passes.
+     - run r25
+   * - ECO run time
+     - The reroute of 444 nets took 32.7 minutes for its first pass and was
+       stopped.
+     - run e04
 
 Other limits that you should know:
 
-* The layout of run r17 is the route without the ECO's edits. The ECO stage
-  that should mend its setup, hold and slew misses stopped on a pin without
-  access point, and its revised form has not yet finished on a full route.
+* The layout of run r25 is the route without the ECO's edits, and it was
+  finished and judged in a scratch copy. The ECO stage now works on the
+  routed database, but its reroute has not yet finished on a full route.
 * Sign-off's DRC of the top ran on 165 of the die's 825 windows (sign-off run
-  s07). LVS and the routing check passed.
-* The committed grid and bump map, and the branch delays of the ``core_clk``
-  tree, are not yet in a routed layout. The hand-off set that ``make
-  handoff`` writes today rests on run r17, with the earlier grid and tree.
+  s09). LVS and the routing check passed.
+* The committed grid keeps the dense M7 stitches over the banks only (run
+  r26), and is not yet in a routed layout. The hand-off set that ``make
+  handoff`` writes from the main build rests on run r17 until the top is
+  built again.
 * The sensor's Liberty starts its load index at 2.88 fF, so a lightly loaded
   code bit reads a clock to output of 196.1 ps at SS, extrapolated below the
   table, against the 200 ps of the power team's figure.
