@@ -33,15 +33,18 @@ M9 meshes of 1.92 um straps at 6 um per net, M7 stitches every 5.4 um, and
 reroute of 444 nets still swept the whole die (32.7 minutes and 3,459
 markers after its first pass, run e04) and was stopped. Sign-off ran on the
 route without the ECO's edits (runs s09 and s09b): setup is met, static IR
-drop is under the top's share with the banks' power (1.37% on `VDD`, 1.27% on `VSS`), and the `core_clk` skew came to 111.4 ps against 111 ps
-with insertion at 553.8 ps. Open are hold at FF (-4.2 ps at six lookup
+drop is under the top's share with the banks' power (1.37% on `VDD`, 1.27%
+on `VSS`), and the `core_clk` skew came to 111.4 ps against 111 ps with
+insertion at 553.8 ps. Open are hold at FF (-4.2 ps at six lookup
 registers), 25 slew pins and 22 clock pins at TT, the skew's 0.4 ps, flat
 timing in `func` (-64.3 ps on a scan input into `u_bank1`) and the ECO's
 run time. They stand in `signoff/pending`. The committed grid (commit
 15b67b7) keeps the dense M7 stitches over the banks only, which global route
 judged better for the clock tree (run r26: 104.9 ps estimated), and is not
 yet routed. SRAM timing rests on the fakeram typical-only models, so every
-slack and power figure is an estimate.
+slack and power figure is an estimate. `make handoff` writes the hand-off
+set, but no set has yet been written from a signed-off top. The run table in
+`runs/runs.rst` gives the commit of each run named below.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
