@@ -180,6 +180,49 @@ proc electrical_violators {} {
 # List the ports that meet logic without a buffer
 source $root/flow/common/ports.tcl
 
+# List the partitions' inputs over the slew that their views assume
+# A partition's timing views hold each input's setup and hold as one number
+# at an ideal slew (see bank_inputs.tcl), so the top's timing does not see
+# how a slow input slows the partition's first cell. Global route gives each
+# slow input a buffer beside its pin, but its setup repair removed the four
+# before the banks' scan_in[7] in run r27 (RSZ-0059), and flat timing then
+# missed setup by 21.6 ps with 229 ps of slew at u_bank2/scan_in[7]. The ECO
+# measures the inputs again on the extracted wires: in run r27 five of 436
+# were over 60 ps at SS, four of them scan_in[7]. Only the top has
+# partitions.
+set partition_master [expr {$level == "qcache" ? "qbank" : ""}]
+set partition_input_limit 60
+proc slow_partition_inputs {master limit} {
+  global design
+  set slow {}
+  if {$master == ""} {
+    return $slow
+  }
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] != $master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      # The clock pin is the tree's
+      if {![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK"
+          || [[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getMTerm] getName] == "clk"} {
+        continue
+      }
+      incr count
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $limit} {
+        lappend slow [get_full_name $pin]
+      }
+    }
+  }
+  if {$count == 0} {
+    puts "$design: ECO failed, no input of $master found"
+    exit 1
+  }
+  return $slow
+}
+
 # Report slack before any change
 file delete $build/reports/eco_summary.txt
 read_corners $spef_before
@@ -189,10 +232,13 @@ set missed [missed_checks $before]
 set violators_before [electrical_violators]
 set ports_before [unbuffered_ports $block]
 set clock_misses_before [slews_over $clock_slews_before $clock_slew_signoff]
+set partition_inputs_before [slow_partition_inputs $partition_master $partition_input_limit]
 set channel [open $build/reports/eco_summary.txt a]
 puts $channel [format "%s before ECO: %d slew or capacitance violators, %d unbuffered ports, %d clock pins over %d ps and %d over %d ps at TT" \
   $design $violators_before [llength $ports_before] [llength $clock_misses_before] $clock_slew_signoff \
   [llength $clock_slews_before] $clock_slew_limit]
+puts $channel [format "%s before ECO: %d partition inputs over %d ps at SS: %s" $design \
+  [llength $partition_inputs_before] $partition_input_limit [join $partition_inputs_before]]
 close $channel
 if {$violators_before > 0} {
   lappend missed "$violators_before slew or capacitance violators"
@@ -202,6 +248,9 @@ if {[llength $ports_before] > 0} {
 }
 if {[llength $clock_misses_before] > 0} {
   lappend missed "[llength $clock_misses_before] clock pins over $clock_slew_signoff ps"
+}
+if {[llength $partition_inputs_before] > 0} {
+  lappend missed "[llength $partition_inputs_before] partition inputs over $partition_input_limit ps"
 }
 
 # Copy the database unchanged when nothing misses
@@ -259,6 +308,15 @@ puts "$design: buffered [llength $ports_before] ports"
 # Split the clock nets with slow pins
 set split [split_clock_nets $clock_slews_before $clock_slew_signoff eco_clock]
 puts "$design: $split clock buffers split slow pins off their nets"
+
+# Drive the slow partition inputs from close by
+# The buffers are kept through the repairs below, which count only their
+# delay and not the slew that they save the partition.
+if {[llength $partition_inputs_before] > 0} {
+  source $root/flow/qcache/bank_inputs.tcl
+  buffer_bank_inputs $partition_master $partition_input_limit eco_partition_input
+  set_dont_touch [get_cells eco_partition_input_buffer*]
+}
 
 # Repair slew and capacitance with the test inputs free
 free_test_mode
@@ -320,6 +378,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+# global_connect skips a cell marked dont_touch (ODB-0383), which would leave
+# the partition input buffers without supply; the repairs are done by now.
+if {[llength $partition_inputs_before] > 0} {
+  unset_dont_touch [get_cells eco_partition_input_buffer*]
+}
 global_connect
 
 # Unroute every net whose pins changed or moved
@@ -520,10 +583,14 @@ report_slacks "after ECO" $after
 set violators_after [electrical_violators]
 set ports_after [unbuffered_ports $block]
 set clock_slews_after [clock_slews $routed [file rootname $output].spef $build/reports/eco_clock_slews_after.txt $clock_slew_limit]
+set clock_misses_after [slews_over $clock_slews_after $clock_slew_signoff]
+set partition_inputs_after [slow_partition_inputs $partition_master $partition_input_limit]
 set channel [open $build/reports/eco_summary.txt a]
 puts $channel [format "%s after ECO: %d slew or capacitance violators, %d unbuffered ports, %d clock pins over %d ps and %d over %d ps at TT" \
-  $design $violators_after [llength $ports_after] [llength [slews_over $clock_slews_after $clock_slew_signoff]] $clock_slew_signoff \
+  $design $violators_after [llength $ports_after] [llength $clock_misses_after] $clock_slew_signoff \
   [llength $clock_slews_after] $clock_slew_limit]
+puts $channel [format "%s after ECO: %d partition inputs over %d ps at SS: %s" $design \
+  [llength $partition_inputs_after] $partition_input_limit [join $partition_inputs_after]]
 close $channel
 set summary [format "%s ECO: %d cells inserted, %d resized, %d removed, %d nets rerouted, %d routing markers, %d s" \
   $design $inserted $resized $removed [llength $changed_nets] $markers [expr {[clock seconds] - $start}]]

@@ -51,15 +51,6 @@ proc buffer_bank_inputs {master limit name} {
     insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_buffer -net_name ${name}_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  # Keep the buffers through timing repair
-  # The views count only the buffer's delay, not the slew it saves the bank:
-  # in run r27 setup repair removed the four buffers before the banks'
-  # scan_in[7] (RSZ-0059), whose scalar setup constraint is the largest, and
-  # flat timing then missed setup by 21.6 ps there, with 229 ps of slew at
-  # the pin.
-  if {[llength $slow] > 0} {
-    set_dont_touch [get_cells ${name}_buffer*]
-  }
   puts [format "%s: %d of %d %s inputs over %.0f ps, each given a buffer beside its pin" $design [llength $slow] $count $master $limit]
   return [llength $slow]
 }
