@@ -20,19 +20,27 @@ if {![file isfile $input]} {
 
 # Extract the routed wires in a child session
 # Extraction drops the router's patches from the wires in memory, so it is
-# run on its own copy of the database, and this session extracts only after
-# writing its output.
-set spef_before [file rootname $output]_before.spef
+# run on its own copy of the database, before and after the ECO.
 if {[info exists ::env(ECO_EXTRACT)]} {
-  read_db $input
+  read_db $::env(ECO_EXTRACT)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef_before
+  write_spef $::env(ECO_EXTRACT_SPEF)
   exit 0
 }
-set ::env(ECO_EXTRACT) 1
-exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
-unset ::env(ECO_EXTRACT)
+proc extract_child {db spef} {
+  file delete $spef
+  set ::env(ECO_EXTRACT) $db
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec openroad -no_init -exit [info script] >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACT) ::env(ECO_EXTRACT_SPEF)
+  if {![file isfile $spef]} {
+    puts "$::design: ECO failed, no parasitics extracted from $db"
+    exit 1
+  }
+}
+set spef_before [file rootname $output]_before.spef
+extract_child $input $spef_before
 puts "$design: extracted $input after [expr {[clock seconds] - $start}] s"
 
 # Check that the partitions' views are those the top was built on
@@ -90,40 +98,42 @@ proc read_corners {spef} {
 }
 
 # Measure setup and hold slack at each corner in both modes
-# The functional mode is timed here with scan enable held off, as sign-off
-# times it; repair below frees scan enable for hold, so that shift paths are
-# repaired too. Shift mode is timed on its own constraints in a child
-# session (eco_shift.tcl). Until run r27 hold was judged here with scan
-# enable free on the functional constraints, which gave the scan inputs the
-# functional budgets: -12.9 ps at FF on r25 where sign-off read -4.2 ps.
+# Each mode is timed on its own constraints in a child session that reads
+# the database and its extracted parasitics alone (eco_shift.tcl): the
+# functional mode with scan enable held off, as sign-off times it. Repair
+# below frees scan enable for hold, so that shift paths are repaired too.
+# Until run r27 hold was judged with scan enable free on the functional
+# constraints, which gave the scan inputs the functional budgets: -12.9 ps
+# at FF on r25 where sign-off read -4.2 ps. Until run e10 the functional
+# mode was timed in this session, which keeps estimates on the nets that it
+# changed (see eco_shift.tcl).
 proc corner_slacks {db spef} {
   global root build design
   set slacks {}
-  set_case_analysis 0 [get_ports scan_en]
-  foreach corner_name {SS FF} {
-    dict set slacks $corner_name setup [sta::worst_slack -scene $corner_name -max]
-    dict set slacks $corner_name hold [sta::worst_slack -scene $corner_name -min]
+  foreach mode {func shift} {
+    set label [expr {$mode == "func" ? "" : "shift "}]
+    set ::env(ECO_SHIFT_MODE) $mode
+    set ::env(ECO_SHIFT_DB) $db
+    set ::env(ECO_SHIFT_SPEF) $spef
+    set ::env(ECO_SHIFT_OUT) $build/reports/eco_${mode}_slack.txt
+    file delete $::env(ECO_SHIFT_OUT)
+    if {[catch {exec openroad -no_init -exit $root/flow/common/eco_shift.tcl >@ stdout 2>@ stderr} err]} {
+      puts "$design: ECO failed, the $mode-mode session stopped: $err"
+      exit 1
+    }
+    set channel [open $::env(ECO_SHIFT_OUT)]
+    set lines [lsearch -all -inline -not [split [read $channel] \n] {}]
+    close $channel
+    if {[llength $lines] != 4} {
+      puts "$design: ECO failed, the $mode-mode session wrote [llength $lines] of 4 slack lines"
+      exit 1
+    }
+    foreach line $lines {
+      lassign $line corner_name check slack
+      dict set slacks $corner_name "$label$check" $slack
+    }
   }
-  unset_case_analysis [get_ports scan_en]
-  set ::env(ECO_SHIFT_DB) $db
-  set ::env(ECO_SHIFT_SPEF) $spef
-  set ::env(ECO_SHIFT_OUT) $build/reports/eco_shift_slack.txt
-  file delete $::env(ECO_SHIFT_OUT)
-  if {[catch {exec openroad -no_init -exit $root/flow/common/eco_shift.tcl >@ stdout 2>@ stderr} err]} {
-    puts "$design: ECO failed, the shift-mode session stopped: $err"
-    exit 1
-  }
-  set channel [open $::env(ECO_SHIFT_OUT)]
-  set lines [lsearch -all -inline -not [split [read $channel] \n] {}]
-  close $channel
-  if {[llength $lines] != 4} {
-    puts "$design: ECO failed, the shift-mode session wrote [llength $lines] of 4 slack lines"
-    exit 1
-  }
-  foreach line $lines {
-    lassign $line corner_name check slack
-    dict set slacks $corner_name "shift $check" $slack
-  }
+  unset ::env(ECO_SHIFT_MODE)
   return $slacks
 }
 
@@ -224,7 +234,10 @@ proc slow_partition_inputs {master limit} {
 }
 
 # Report slack before any change
-file delete $build/reports/eco_summary.txt
+# A second round (below) adds to the first round's summary.
+if {![info exists ::env(ECO_ROUND)]} {
+  file delete $build/reports/eco_summary.txt
+}
 read_corners $spef_before
 set before [corner_slacks $input $spef_before]
 report_slacks "before ECO" $before
@@ -309,13 +322,51 @@ puts "$design: buffered [llength $ports_before] ports"
 set split [split_clock_nets $clock_slews_before $clock_slew_signoff eco_clock]
 puts "$design: $split clock buffers split slow pins off their nets"
 
-# Drive the slow partition inputs from close by
-# The buffers are kept through the repairs below, which count only their
-# delay and not the slew that they save the partition.
+# Drive the slow partition inputs harder
+# Each slow input's driver, a buffer or an inverter, takes the strongest
+# cell of its kind. A new buffer on the net served worse: beside the pin
+# (run e07) it left the driver the whole wire, 113 to 128 um up from the port
+# buffers at the die's lower edge for the banks' scan_in[7], and took 120 to
+# 137 ps with it; halfway along (run e08) the second half still read 116 ps
+# of slew at the pin. Either way the views read setup -44 ps at SS, where the
+# path from port to pin has about 136 ps. On r27's route, timing alone with
+# the four port buffers swapped for BUFx12f gave those paths +43 to +65 ps
+# (+18 to +26 ps before) and the pins 116 to 196 ps of slew (176 to 231 ps).
+# The wire's own resistance keeps three of them over the limit, which the
+# summary reports.
+proc strengthen_partition_inputs {pins} {
+  global design
+  set block [ord::get_db_block]
+  foreach pin_name $pins {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+    set drivers {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers [$other getInst]
+      }
+    }
+    if {[llength $drivers] != 1} {
+      puts "$design: [llength $drivers] cell drivers on the net of $pin_name, left as it is"
+      continue
+    }
+    set inst [lindex $drivers 0]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set stronger BUFx12f_ASAP7_75t_R
+    } elseif {[string match INV* $master]} {
+      set stronger INVx8_ASAP7_75t_R
+    } else {
+      puts "$design: the driver of $pin_name is a $master, left as it is"
+      continue
+    }
+    if {$master != $stronger} {
+      replace_cell [get_cells [$inst getName]] $stronger
+    }
+    puts "$design: driver [$inst getName] of $pin_name from $master to $stronger"
+  }
+}
 if {[llength $partition_inputs_before] > 0} {
-  source $root/flow/qcache/bank_inputs.tcl
-  buffer_bank_inputs $partition_master $partition_input_limit eco_partition_input
-  set_dont_touch [get_cells eco_partition_input_buffer*]
+  strengthen_partition_inputs $partition_inputs_before
 }
 
 # Repair slew and capacitance with the test inputs free
@@ -339,6 +390,36 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_perce
 source $root/flow/common/hold_mend.tcl
 mend_hold FF $hold_margin eco_hold
 mend_hold SS $hold_margin eco_hold_slow
+# A delay cell before each data pin under 14 ps of hold at FF, with 100 ps
+# of setup slack, of the registers on the clock nets split above. Their
+# clock arrives later once the split net is routed: in run e07 a shift path
+# into such a register came out of the route just under 0 ps at FF. Doing
+# this for every endpoint (run e08) placed 292 delay cells, and the wider
+# reroute around them took three output-port nets over 320 ps of slew.
+set split_data_pins {}
+foreach net [$block getNets] {
+  if {![string match eco_clock_net* [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach data [[$iterm getInst] getITerms] {
+      if {[$data isInputSignal] && [$data getNet] != "NULL" && [[$data getNet] getSigType] ni {POWER GROUND CLOCK}
+          && $data != $iterm} {
+        set pin [sta::find_pin [[$data getInst] getName]/[[$data getMTerm] getName]]
+        if {[[$data getMTerm] getSigType] != "CLOCK" && [get_property $pin slack_min] < 14 && [get_property $pin slack_max] >= 100} {
+          lappend split_data_pins $pin
+        }
+      }
+    }
+  }
+}
+foreach pin $split_data_pins {
+  insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R -buffer_name eco_split_hold_delay -net_name eco_split_hold_net
+}
+puts "$design: [llength $split_data_pins] delay cells before the data pins of registers on split clock nets"
 set_dont_use {HB*xp67_ASAP7*}
 
 # Count new and resized cells
@@ -534,15 +615,35 @@ proc neighbour_nets {block inst reach} {
   return [lsort -unique $names]
 }
 
-write_db [file rootname $output]_placed.odb
+# Route the changed nets in a child session, with the others held
+# See eco_route.tcl. Until run e06 this session routed the whole die: its
+# first pass took 38.7 minutes for 154 changed nets and left 1,931 markers,
+# and its third 13,001 (stopped).
+set placed [file rootname $output]_placed.odb
+set routed [file rootname $output]_routed.odb
 set report $build/reports/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
-  file delete $report
-  if {![catch {tee -variable route_log [list detailed_route -output_drc $report -verbose 1]}]} {
+  write_db $placed
+  file delete $report $routed
+  set route_log $build/logs/eco_route_$attempt.log
+  set ::env(ECO_ROUTE_IN) $placed
+  set ::env(ECO_ROUTE_OUT) $routed
+  set ::env(ECO_ROUTE_DRC) $report
+  set failed [catch {exec openroad -threads [thread_count] -no_init -exit $root/flow/common/eco_route.tcl \
+    > $route_log 2>@1} err]
+  set channel [open $route_log]
+  set route_text [read $channel]
+  close $channel
+  foreach line [split $route_text \n] {
+    if {[regexp {^(qcache|qbank|hold_nets):|DRT-0199|ERROR|Error} $line]} {
+      puts $line
+    }
+  }
+  if {!$failed && [file isfile $routed]} {
     break
   }
-  if {$attempt >= 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    puts "$design: ECO failed, detailed route stopped in attempt $attempt"
+  if {$attempt >= 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin]} {
+    puts "$design: ECO failed, detailed route stopped in attempt $attempt (see $route_log)"
     exit 1
   }
   set inst [pin_cell $block $pin]
@@ -557,6 +658,7 @@ for {set attempt 1} {1} {incr attempt} {
   puts "$design: no access point at $pin, unrouted $unrouted nets around it, routing again"
   set changed_nets [lsort -unique [concat $changed_nets $blocked]]
 }
+unset ::env(ECO_ROUTE_IN) ::env(ECO_ROUTE_OUT) ::env(ECO_ROUTE_DRC)
 puts "$design: detailed route done after [expr {[clock seconds] - $start}] s"
 
 # Count the router's markers
@@ -569,14 +671,10 @@ set markers [regexp -all -line {^violation type} [read $channel]]
 close $channel
 puts "$design: $markers routing markers left"
 
-# Save the routed database before extraction
-set routed [file rootname $output]_routed.odb
-write_db $routed
-
 # Report slack after the ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef [file rootname $output].spef
+# This session's netlist is that of the routed database, whose wires only
+# the child sessions read.
+extract_child $routed [file rootname $output].spef
 read_corners [file rootname $output].spef
 set after [corner_slacks $routed [file rootname $output].spef]
 report_slacks "after ECO" $after
@@ -600,7 +698,25 @@ close $channel
 puts $summary
 
 # Keep the output only when the router and timing are clean
+# A round whose route is clean but whose timing misses is followed by one
+# more round on its routed database, whose repairs then read extracted
+# wires on every net: the first round reads its new and changed nets from
+# global-route estimates, and in run e07 a shift path into a register on a
+# split clock net, over 14 ps of hold at FF on those estimates, came out of
+# the route just under 0 ps.
 set missed [missed_checks $after]
+if {$markers == 0 && [llength $missed] > 0 && ![info exists ::env(ECO_ROUND)]} {
+  set round1 [file rootname $output]_round1.odb
+  file rename -force $routed $round1
+  puts "$design: ECO round 1 misses [join $missed {, }]; round 2 starts from $round1"
+  set ::env(ECO_ROUND) 2
+  set ::env(ECO_INPUT) $round1
+  if {[catch {exec openroad -threads [thread_count] -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
+    puts "$design: ECO failed in round 2"
+    exit 1
+  }
+  exit 0
+}
 if {$markers > 0 || [llength $missed] > 0} {
   set misses [expr {[llength $missed] ? [join $missed {, }] : "none"}]
   puts "$design: ECO failed with $markers routing markers and misses: $misses; kept $routed"

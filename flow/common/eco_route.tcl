@@ -1,0 +1,93 @@
+# Detailed route of an ECO's changed nets, with every routed net held
+# The detailed router sweeps the whole die in each pass even when only a few
+# nets lack wires: in run e06 its first pass took 38.7 minutes for 154
+# changed nets and left 1,931 markers, and its third pass 13,001. Here every
+# net that still has its wires is held: its shapes are copied into special
+# wiring, which the router takes as fixed obstructions of that net, and its
+# own wire is detached, so that the router neither reroutes it nor destroys
+# it when it writes its result. After the route the copies are removed and
+# each wire is attached to its net again, so the held nets leave the stage
+# unchanged. Pin access is computed before the nets are held, in a session of
+# its own: the router keeps the design that it read first, and with held
+# nets its own pin access left access points of the held nets' pins behind
+# that it then wrote back, and crashed.
+#
+# Called by eco.tcl with ECO_ROUTE_IN (placed database, changed nets
+# unrouted), ECO_ROUTE_OUT (routed database) and ECO_ROUTE_DRC (marker
+# report). The patches of a held wire are read in Python (hold_nets.py),
+# since the Tcl interface of OpenDB does not return a patch's rectangle.
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set level $::env(LEVEL)
+source $root/flow/$level/config.tcl
+set start [clock seconds]
+set in $::env(ECO_ROUTE_IN)
+set out $::env(ECO_ROUTE_OUT)
+set base [file rootname $out]
+set threads [thread_count]
+
+# Pin access, in a session of its own
+if {[info exists ::env(ECO_ROUTE_ACCESS)]} {
+  read_db $in
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  pin_access
+  write_db $::env(ECO_ROUTE_ACCESS)
+  exit 0
+}
+set ::env(ECO_ROUTE_ACCESS) ${base}_access.odb
+file delete $::env(ECO_ROUTE_ACCESS)
+exec openroad -threads $threads -no_init -exit [info script] >@ stdout 2>@ stderr
+unset ::env(ECO_ROUTE_ACCESS)
+puts "$design: pin access done after [expr {[clock seconds] - $start}] s"
+
+# Hold the routed nets
+set held_db ${base}_held.odb
+set held_list ${base}_held.txt
+file delete $held_db $held_list
+exec env HOLD_IN=${base}_access.odb HOLD_OUT=$held_db HOLD_LIST=$held_list \
+  openroad -python -no_init -exit $root/flow/common/hold_nets.py >@ stdout 2>@ stderr
+if {![file isfile $held_db] || ![file isfile $held_list]} {
+  puts "$design: ECO route failed, the held database was not written"
+  exit 1
+}
+
+# Route the changed nets
+read_db $held_db
+set block [ord::get_db_block]
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -no_pin_access
+puts "$design: changed nets routed after [expr {[clock seconds] - $start}] s"
+
+# Release the held nets
+# Each line of the list is a net's name and the id of its detached wire.
+set channel [open $held_list]
+set lines [split [string trim [read $channel]] \n]
+close $channel
+set released 0
+foreach line $lines {
+  set cut [string last " " $line]
+  set name [string range $line 0 [expr {$cut - 1}]]
+  set id [string range $line [expr {$cut + 1}] end]
+  set net [$block findNet $name]
+  if {$net == "NULL"} {
+    puts "$design: ECO route failed, no held net $name"
+    exit 1
+  }
+  if {[$net getWire] != "NULL"} {
+    puts "$design: ECO route failed, the router wired the held net $name"
+    exit 1
+  }
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  [odb::dbWire_getWire $block $id] attach $net
+  incr released
+}
+if {$released != [llength $lines]} {
+  puts "$design: ECO route failed, released $released of [llength $lines] held nets"
+  exit 1
+}
+write_db $out
+file delete ${base}_access.odb $held_db
+puts "$design: released $released held nets, wrote $out after [expr {[clock seconds] - $start}] s"
