@@ -47,7 +47,7 @@ build/qbank/5_3_fix.odb: build/qbank/stamps/route_fix.md5
 # The stage copies the database when nothing misses after extraction.
 build/qbank/stamps/eco.md5: build/qbank/5_3_fix.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/corners.tcl \
 	flow/common/eco.tcl flow/common/eco_shift.tcl constraints/qbank_shift.sdc flow/common/ports.tcl flow/common/hold_mend.tcl \
-	flow/common/clock_split.tcl flow/common/clock_slews.tcl flow/common/eco_route.tcl flow/common/hold_nets.py FORCE
+	flow/common/clock_split.tcl flow/common/clock_slews.tcl flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py FORCE
 	$(stamp)
 build/qbank/5_4_eco.odb: build/qbank/stamps/eco.md5
 	$(call run_stage,qbank,5_4_eco,SDC=$(QBANK_SDC) $(OPENROAD_ROUTE) flow/common/eco.tcl)

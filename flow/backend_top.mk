@@ -46,7 +46,7 @@ build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
 build/qcache/stamps/eco.md5: build/qcache/5_2_route.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \
 	flow/common/eco.tcl flow/common/eco_shift.tcl constraints/qcache_shift.sdc flow/common/ports.tcl flow/common/hold_mend.tcl \
 	flow/common/clock_split.tcl flow/common/eco_views.tcl flow/common/clock_slews.tcl flow/qcache/global_connect.tcl \
-	flow/common/eco_route.tcl flow/common/hold_nets.py FORCE
+	flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py FORCE
 	$(stamp)
 build/qcache/5_4_eco.odb: build/qcache/stamps/eco.md5
 	$(call run_stage,qcache,5_4_eco,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/common/eco.tcl)

@@ -88,6 +88,25 @@ if {$released != [llength $lines]} {
   puts "$design: ECO route failed, released $released of [llength $lines] held nets"
   exit 1
 }
+
+# Every signal net with two pins or more must have a wire
+# In run e10 three unrouted nets had no guides, and the router left them
+# without a route and without a marker.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"
+      && [$net getITermCount] + [$net getBTermCount] >= 2} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  puts "$design: ECO route failed, [llength $open_nets] nets without a wire: [lrange $open_nets 0 9]"
+  exit 1
+}
 write_db $out
+
+# Give the held nets their guides back, for a later round's global route
+exec env GUIDES_FROM=${base}_access.odb GUIDES_TO=$out \
+  openroad -python -no_init -exit $root/flow/common/restore_guides.py >@ stdout 2>@ stderr
 file delete ${base}_access.odb $held_db
 puts "$design: released $released held nets, wrote $out after [expr {[clock seconds] - $start}] s"
