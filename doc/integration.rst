@@ -11,14 +11,13 @@ tables and the sensor as part of it. The block routes signals on M1 to M7 and
 carries its power meshes on M8 and M9, and no chip-level signal route may cross
 it. Its supplies come from C4 bumps on M9.
 
-The design is not signed off. The partition passed its whole sign-off, the
-last time under the release bars (sign-off run s11, on the layout of run
-r13). The top was routed without a marker in run r27. Sign-off of that
-route without the ECO's edits (run s10) met setup and hold in both modes at
-every corner, and the clock tree meets its targets; slew on two nets that a
-bank's outputs drive and one clock leaf net at TT are open, as is flat
-timing in ``func`` at the banks' ``scan_in[7]``. Every open item stands in
-``signoff/pending`` with its figure, and `Known limits`_ summarizes them.
+Both levels pass sign-off: the top in sign-off run s14, on the layout of
+runs r27 and e12 (routed, then its ECO), and the partition under the release
+bars in sign-off run s12, on the layout of run r13. Release 1.0 is not made.
+Flat timing across both levels misses in ``func`` by a few picoseconds at
+two boundaries, and the ECO stage's two rounds ran partly by hand for this
+layout; both stand in ``signoff/pending`` with their figures, and `Known
+limits`_ summarizes them.
 Figures that include the SRAMs are estimates, because the SRAM models are
 typical only.
 
@@ -538,8 +537,8 @@ The partition's ports are budgeted once for all four placements, with 60% of
 the period outside the partition (667 ps) and 40% inside (444 ps), both from
 the mean clock arrival at the bank's registers, with a BUFx4_ASAP7_75t_R
 driver and 5 fF load. Flat timing across both levels on the final layouts of
-runs r27 and r13 meets them at every copy but at ``scan_in[7]`` of three
-copies in ``func``, whose buffer the top's timing repair removed (see
+runs e12 and r13 meets them at every copy in ``shift``; in ``func`` it misses
+setup into ``u_bank0`` and hold out of ``u_bank1`` by a few picoseconds (see
 `Known limits`_).
 
 .. list-table::
@@ -549,11 +548,11 @@ copies in ``func``, whose buffer the top's timing repair removed (see
      - Worst boundary setup
      - Worst boundary hold
    * - ``func``
-     - -21.6 ps, into ``u_bank2`` at SS (run r27)
-     - +0.5 ps, out of ``u_bank2`` at SS (run r27)
+     - -6.8 ps, into ``u_bank0`` at SS (run e12)
+     - -2.7 ps, out of ``u_bank1`` at SS (run e12)
    * - ``shift``
-     - +8,837.4 ps, into ``u_bank3`` at SS (run r27)
-     - +49.9 ps, out of ``u_bank3`` at FF (run r27)
+     - +8,837.6 ps, into ``u_bank3`` at SS (run e12)
+     - +42.8 ps, out of ``u_bank3`` at FF (run e12)
 
 Test
 ----
@@ -723,32 +722,25 @@ list and the full figures.
    * - Item
      - Figure
      - Run
-   * - ``qcache`` slew
-     - 28 pins over 320 ps at SS, worst 390 ps, on two nets that outputs of
-       ``u_bank1`` drive
-     - run r27, sign-off run s10
-   * - ``qcache`` clock pin slew at TT
-     - 5 of 5,548 clock pins over 60 ps, worst 129.6 ps, on one leaf net of
-       the address space
-     - run r27, sign-off run s10
    * - flat timing in ``func``
-     - Boundary setup -21.6 ps at SS on ``scan_in[39]`` into ``u_bank2``,
-       and -21.5 and -14.9 ps into ``u_bank0`` and ``u_bank3``; ``shift``
+     - Boundary setup -6.8 ps at SS on ``scan_in[23]`` into ``u_bank0``,
+       behind the bank's own hold delay cell on ``scan_in[7]`` (369 ps at
+       SS); boundary hold -2.7 ps at SS out of ``u_bank1`` into a top
+       register whose clock arrives 107.6 ps after the bank's; ``shift``
        passes.
-     - run r27
-   * - ECO run time
-     - The repair of the two classes above is ready (34 cells, 140 nets),
-       but the reroute sweeps the whole die in each pass (32.7 minutes for
-       the first pass in run e04) and was not run.
-     - runs e04 and e05
+     - run e12
+   * - ECO stage
+     - The final layout's second ECO round was started by hand on the first
+       round's routed database; the two rounds have not run end to end by
+       make. A timing session of the project's own with SS alone reads two
+       scan input paths into the banks about 30 ps worse than sessions with
+       both corners loaded; the cause is not found.
+     - runs e09 to e12
 
 Other limits that you should know:
 
-* The layout of run r27 is the route without the ECO's edits, finished and
-  judged in a scratch copy. The hand-off set that ``make handoff`` writes
-  from the main build rests on run r17 until the top is built again.
-* Sign-off's DRC of the top ran on a sample of the die's windows (sign-off
-  runs s09 and s10). LVS and the routing check passed.
+* Sign-off's DRC of the top ran on a sample of the die's windows (165 of
+  825, sign-off run s14). LVS and the routing check passed.
 * The partitions' timing views hold each input's setup and hold as one
   number at an ideal slew at the pin (so does the top's Liberty in the
   hand-off set, which ``write_timing_model`` writes the same way). Drive the

@@ -597,6 +597,110 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - not run
      - 17,089 cells placed; wire length at global route 484,646 um (r27:
        418,716 um)
+   * - s12
+     - 5484927
+     - ``qbank``
+     - whole ``signoff run --release -j 4`` on the layout of r13
+     - met (+48.6)
+     - 
+     - met (+6.6)
+     - 
+     - passed
+     - SIGNOFF PASS under the release bars, nothing open; 23 minutes
+   * - e06
+     - 5484927
+     - ``qcache``
+     - the ECO stage by make on r27's route, whole-die detailed route;
+       stopped after its third pass
+     - +20.9 before
+     - 
+     - +2.7 at FF before
+     - 
+     - 1,931, 1,083 and 13,001 markers after passes 0 to 2
+     - 39 cells added, 7 resized, 154 nets
+   * - e07
+     - 5484927 with the held route (working tree)
+     - ``qcache``
+     - ECO with the changed nets routed alone; a buffer beside each slow
+       partition input
+     - -21.9 (stage)
+     - 
+     - -0.0 at FF
+     - 
+     - no marker after 9.8 minutes of route
+     - 0 slew violators, 0 clock pins over 50 ps
+   * - e08
+     - as e07, the buffer halfway and delay cells on every endpoint under
+       14 ps
+     - ``qcache``
+     - ECO
+     - -11.3 (stage), -44.1 (fresh session)
+     - 
+     - +0.2 at FF
+     - 
+     - no marker after 13.8 minutes for 1,004 nets
+     - 3 slew violators (output ports)
+   * - e09
+     - as e08, the slow inputs' drivers strengthened instead
+     - ``qcache``
+     - ECO by make, round 1; stopped on hold
+     - +19.2
+     - 
+     - -0.8 at FF
+     - 
+     - no marker after 9.1 minutes
+     - 0 slew violators, 0 clock pins over 50 ps
+   * - e10
+     - 92ecdab's stage less its child-session judgement
+     - ``qcache``
+     - ECO round 2 on e09's route, by hand with the stage's environment
+     - +19.2
+     - 
+     - +8.0 at FF, +9.1 at SS
+     - 
+     - no marker after 2.3 minutes for 9 nets; 3 nets left without a wire
+     - 2 delay cells
+   * - e11
+     - 92ecdab
+     - ``qcache``
+     - e10 again with both modes judged in child sessions
+     - +19.2
+     - 
+     - +8.0 at FF
+     - 
+     - no marker
+     - database identical to e10's, the same 3 nets without a wire
+   * - e12
+     - d13958f
+     - ``qcache``
+     - e11 with the held nets' guides restored
+     - +19.2
+     - 
+     - +8.0 at FF, +9.1 at SS
+     - 
+     - no marker, no net without a wire, 3.4 minutes of route
+     - the layout that s14 judged
+   * - s13
+     - d13958f
+     - ``qcache``
+     - whole ``signoff run --record`` on e12, started with the pending rows
+       for slew and clock pins still in place; stopped in DRC
+     - met
+     - 
+     - met
+     - 
+     - LVS passed
+     - electrical and clocks failed only for their pending rows
+   * - s14
+     - d13958f
+     - ``qcache``
+     - whole ``signoff run --record -j 12`` on e12
+     - +8.9 (``func`` at SS)
+     - 
+     - +8.0 at FF
+     - 
+     - DRC (165 of 825 windows), LVS and routing passed
+     - SIGNOFF PASS; clock pins up to 49.3 ps at TT; IR 1.48%; 207.0 mW
 
 Records
 -------
@@ -621,6 +725,7 @@ Records
    g01_g02_top_grid
    r25_top_route_new_grid
    r27_top_route_bank_inputs
+   e06_e12_held_route_eco
    rtl_freeze
    bench_and_mutants
    target_scripts
