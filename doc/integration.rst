@@ -2,7 +2,7 @@ Integration
 ===========
 
 The queue cache comes to chip integration as one hard block, ``qcache``, of
-328.32 x 246.24 um (run r17). You place it once in each mesh quadrant, with its
+328.32 x 246.24 um (run c01). You place it once in each mesh quadrant, with its
 north edge against the quadrant's mesh ring stop. Inside it the bank partition
 ``qbank`` is placed four times, the two handle-table SRAMs stand on either side
 of a central spine, and the droop sensor sits at the die centre on a supply of
@@ -11,13 +11,15 @@ tables and the sensor as part of it. The block routes signals on M1 to M7 and
 carries its power meshes on M8 and M9, and no chip-level signal route may cross
 it. Its supplies come from C4 bumps on M9.
 
-Both levels pass sign-off: the top in sign-off run s15, on the layout of
-runs r27 and e17 (routed, then its ECO), and the partition under the release
-bars in sign-off run s12, on the layout of run r13. Flat timing across both
-levels passes in both modes at SS and FF (run e17), and ``signoff/pending``
-is empty. Release 1.0 is not made: the top has had no release run, and
-``make signoff`` has not yet run to its end from a clean clone (`Known
-limits`_).
+This is release 1.0: commit d1f857d, built from committed files in a new
+clone with an empty ``build/`` (run c01). Both levels pass sign-off under the
+release bars with nothing open, the partition in sign-off run s16 and the top
+in sign-off run s17, both on c01's layouts; ``make signoff`` in that clone
+passed every step, flat timing across both levels included, and wrote the
+hand-off set that these notes describe. ``signoff/pending`` is empty.
+Figures in these notes name their run; where a section gives an earlier
+run's figure, the floorplan, pins and bumps are the same in c01, since its
+scripts place them.
 Figures that include the SRAMs are estimates, because the SRAM models are
 typical only.
 
@@ -120,9 +122,9 @@ gets its files, and the manifest records each level's verdict.
        tree has changes), the run, and notes on the parasitics, the verdicts
        and the SRAM estimates
 
-On the final layouts of runs e17 and r13 the flat netlist holds 62,344 leaf
-cells, which is 20,856 of the top and 10,372 in each bank copy, macros
-included (``make handoff`` for run s15).
+On the final layouts of release 1.0 (run c01) the flat netlist holds 62,403
+leaf cells, which is 20,915 of the top and 10,372 in each bank copy, macros
+included (``make handoff`` in c01's ``make signoff``).
 
 The block's own timing models are for placing it in the SoC. For sign-off of
 the SoC you time the block flat, from its netlists, parasitics and
@@ -145,8 +147,9 @@ Floorplan and pins
 ------------------
 
 The outline follows from the partition's outline, fixed at RTL freeze
-(90.396 x 115.56 um). The macros stand as follows in run r17. Coordinates are
-in um from the south-west corner of the die.
+(90.396 x 115.56 um). The macros stand as follows in run r17 and, placed by
+the same floorplan script, in release 1.0 (run c01). Coordinates are in um
+from the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +188,7 @@ in um from the south-west corner of the die.
      - (152.172, 105.120) to (176.172, 141.120)
 
 The spine runs from x = 91.476 to 236.844 um between the west and east banks.
-The channel between the north and south banks is 10.82 um (run r17).
+The channel between the north and south banks is 10.82 um (runs r17 and c01).
 
 The pins are placed by the flow's pin placer on M4 and M6 along the west edge
 and on M5 and M7 along the north and south edges, at least two tracks apart.
@@ -342,12 +345,11 @@ edge. They reach 2.76 um past it and land on two straps each. This is why
 ``VSS`` has 291 feed points against 306 on ``VDD``. Check these pads against
 your package's bump rules before you take the map over.
 
-Note that this map belongs to the committed grid, which has not yet been routed
-in full. The layout of run r17, on which the current hand-off set rests, has
-the earlier grid (M8 and M9 straps of 1.6 um every 21.6 um, M7 every 10.8 um)
-and was judged in sign-off run s07 with the earlier map of 39 ``VDD`` and 28
-``VSS`` pads. Use the map above only with a layout built on the committed
-grid.
+This map belongs to the committed grid, on which release 1.0 (run c01) and
+the main build's top since run r27 are built. Layouts before run r25 (run
+r17 and earlier) had an earlier grid (M8 and M9 straps of 1.6 um every
+21.6 um, M7 every 10.8 um) and an earlier map of 39 ``VDD`` and 28 ``VSS``
+pads; the map above does not fit them.
 
 Static IR drop
 ^^^^^^^^^^^^^^
@@ -366,19 +368,23 @@ activity of the testbench's ``workload`` test.
      - Grid of run r17 (sign-off run s07)
      - Grid of run r25 (sign-off run s09b)
      - Committed grid, run r27 (sign-off run s10)
+     - Release 1.0, run c01 (sign-off runs s16 and s17)
    * - ``VDD``, top
      - 2.0%
      - 4.94% (over), at ``u_bank1``
      - 1.37%, at ``u_bank1``
      - 1.25%
+     - 1.25%, at ``u_bank1``
    * - ``VSS``, top
      - 2.0%
      - 5.95% (over), at ``u_bank0``
      - 1.27%
      - 1.48%
+     - 1.48%, at ``u_bank2``
    * - ``VDD_SNS``
      - 2%
      - 0.03%
+     - 0.04%
      - 0.04%
      - 0.04%
    * - ``VDD``, within ``qbank``
@@ -386,11 +392,12 @@ activity of the testbench's ``workload`` test.
      - 0.66% (sign-off run s04)
      - 0.66% (sign-off run s08)
      - unchanged, the partition's grid is the same
+     - 0.66% (``VSS`` 0.66%)
 
-Sign-off run s10 judged the top routed on the committed grid (run r27),
-with the banks at their own power; run g03 had estimated the same figures
-on r17's layout. The drop on ``VDD`` comes to 0.66% in the partition and
-1.25% in the top, together 1.91% of the specification's 3%. The sign-off
+Sign-off runs s10 and s17 judged the top routed on the committed grid
+(runs r27 and c01), with the banks at their own power; run g03 had estimated
+the same figures on r17's layout. The drop on ``VDD`` comes to 0.66% in the
+partition and 1.25% in the top, together 1.91% of the specification's 3%. The sign-off
 solver puts each bank's current into its M6 pins at the points nearest the
 bank's centre, so its figure for a bank also counts the drop along those pins
 to the nearest stitch.
@@ -416,10 +423,11 @@ Clocks and resets
      - The fabric clock, asynchronous to ``core_clk``. It clocks the AHB
        slave only.
 
-The clock trees were measured on the final layout of run r17 by the
-project's clock-tree target script. Insertion runs from the clock port to the
-latest register, counted into each bank through its view, and skew is between
-any two register or macro clock pins of the level.
+The clock trees were measured on the final layouts of release 1.0 (run c01)
+by the project's clock-tree target script in ``make signoff``. Insertion
+runs from the clock port to the latest register, counted into each bank
+through its view, and skew is between any two register or macro clock pins
+of the level.
 
 .. list-table::
    :header-rows: 1
@@ -431,36 +439,33 @@ any two register or macro clock pins of the level.
      - Skew at FF
      - Sinks
    * - ``core_clk``, top
-     - 512.6 ps
-     - 315.5 ps
-     - 125.3 ps, over the specification's 111 ps
-     - 85.6 ps
+     - 531.2 ps
+     - 326.1 ps
+     - 98.5 ps
+     - 66.3 ps
      - 5,446
    * - ``ahb_clk``, top
-     - 210.2 ps
-     - 117.5 ps
-     - 24.2 ps
-     - 12.6 ps
+     - 215.4 ps
+     - 125.7 ps
+     - 25.7 ps
+     - 14.1 ps
      - 109
-   * - ``core_clk`` within ``qbank`` (run r13)
-     - 253.2 ps
-     - 146.7 ps
+   * - ``core_clk`` within ``qbank``
+     - 253.5 ps
+     - 147.5 ps
      - 52.0 ps
-     - 33.0 ps
-     -
+     - 33.4 ps
+     - 3,217
 
-The specification allows 556 ps of insertion at the top and 333 ps within the
-partition. The committed flow delays the early branches of the ``core_clk``
-register tree. On global-route estimates it gives 102.0 ps of
-skew and 575.3 ps of insertion (runs r21 and r22). That insertion is over
-556 ps, as it was on the estimates of run r15, whose route (run r17) then
-measured 512.6 ps after extraction. The flow has not been routed, and no
-extracted figure exists for it yet.
+The specification allows 111 ps of skew, 556 ps of insertion at the top and
+333 ps within the partition. The top's flow delays the early branches of the
+``core_clk`` register tree to balance them with the banks' registers behind
+their views, and that sets the top's insertion close to its limit.
 
 The port budgets count from the mean clock arrival at the block's own
 registers, not from the clock pin. At the top the reference register of the
-``core_clk`` budgets was clocked 423 ps after the port edge at SS (run r17,
-sign-off run s07). Clock the registers on your side of each port at that same
+``core_clk`` budgets, the mean arrival at the top's port registers, lies
+467.4 ps after the port edge at SS (sign-off run s17). Clock the registers on your side of each port at that same
 moment, which means you balance your tree to the block's insertion delay
 rather than to its clock pin.
 
@@ -547,12 +552,12 @@ The partition's ports are budgeted once for all four placements, with 60% of
 the period outside the partition (667 ps) and 40% inside (444 ps), both from
 the mean clock arrival at the bank's registers, with a BUFx4_ASAP7_75t_R
 driver and 5 fF load. Flat timing across both levels on the final layouts of
-runs e17 and r13 meets them at every copy in both modes at SS and FF. The
-top's ECO stage judges the same boundaries by the same script and mends them:
-the banks' ``scan_in[7]`` nets, 112 to 128 um of M3 from the port buffers at
-the die's lower edge, each carry a BUFx12f repeater halfway (two on
-``u_bank0``'s), and the hold paths out of the banks that flat timing reads
-under 8 ps have a delay cell before the top's register.
+release 1.0 (run c01) meets them at every copy in both modes at SS and FF.
+The top's ECO stage judges the same boundaries by the same script and mends
+them: the banks' ``scan_in[7]`` nets, over 100 um of M3 from the port
+buffers at the die's lower edge, each carry a BUFx12f repeater halfway, and
+the hold paths out of the banks that flat timing reads under 8 ps have a
+delay cell before the top's register.
 
 .. list-table::
    :header-rows: 1
@@ -561,11 +566,11 @@ under 8 ps have a delay cell before the top's register.
      - Worst boundary setup
      - Worst boundary hold
    * - ``func``
-     - +8.8 ps, into ``u_bank0`` at SS (run e17)
-     - +6.9 ps, out of ``u_bank0`` at SS (run e17)
+     - +13.4 ps, into ``u_bank2`` at SS (run c01)
+     - +4.3 ps, out of ``u_bank0`` at FF; +12.5 ps at SS (run c01)
    * - ``shift``
-     - +8,836.7 ps, into ``u_bank3`` at SS (run e17)
-     - +42.6 ps, out of ``u_bank3`` at FF (run e17)
+     - +8,821.2 ps, into ``u_bank3`` at SS (run c01)
+     - +49.8 ps, out of ``u_bank1`` at FF (run c01)
 
 Test
 ----
@@ -586,15 +591,15 @@ gives in section Clocks and resets.
    * - top chains 0 to 14
      - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
-     - 363, and 355 in chain 9 (run r17)
+     - 363, and 355 in chain 9 (run c01)
    * - top chain 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``ahb_clk``
-     - 107 (run r17)
+     - 107 (run c01)
    * - bank ``b``, chains 0 to 7
      - ``scan_in[16 + 8b + 7 : 16 + 8b]``, ``scan_out`` alike
      - ``core_clk``
-     - 401 (run r13)
+     - 401 (run c01)
 
 The specification's limit is 600 flops a chain, and no chain mixes the two
 clock domains.
@@ -621,13 +626,13 @@ unknown after reset. You must not read ``scan_out`` while ``test_mode`` is 0.
 With ``test_mode`` and ``scan_en`` at 1, every bit is known once its chain has
 shifted known data for the chain's length, at most 600 cycles. The
 four-state check that ``make signoff`` runs on the final netlists holds this
-rule, and passes on those of run r17.
+rule, and passes on those of release 1.0 (run c01).
 
 While ``test_mode`` is 1, the reset pins reach the flops directly, past the
 reset synchronizers, so the tester controls every reset and must hold it
 steady through the shift. Clock gates are opened by ``scan_en``. A shift
 simulation of every chain through both levels' final netlists
-(``make scan-shift-qcache``) passed on all 48 chains in run r17.
+(``make scan-shift-qcache``) passed on all 48 chains in run c01.
 
 Droop sensor
 ------------
@@ -669,18 +674,19 @@ AHB-Lite slave).
      -
 
 The hand-off script times the sensor's interface in the top against this
-Liberty. On the final layout of run r17 the paths into ``threshold`` have
-+605.3 ps of setup slack at SS and +20.0 ps of hold slack at FF, and the paths
-from the outputs +654.8 ps of setup at SS and +95.1 ps of hold at FF. The
-output arcs, with their loads in the layout, read 196.1 to 205.0 ps at SS.
-The banks stop issuing operations 2.82 cycles after the alarm output changes
-(the testbench's ``alarm`` test in sign-off run s07), within the
-specification's 4 cycles.
+Liberty. On the final layout of release 1.0 (run c01) the paths into the
+sensor's inputs have +548.1 ps of setup slack at SS and +12.2 ps of hold
+slack at FF, and the paths from its outputs +665.4 ps of setup at SS and
++95.8 ps of hold at FF. The output arcs, with their loads in the layout, read
+196.0 to 204.2 ps at SS. The banks stop issuing operations 2.82 cycles after
+the alarm output changes (the testbench's ``alarm`` test in sign-off run
+s17), within the specification's 4 cycles.
 
 ``VDD_SNS`` rises from its bump through a stack of its own to the sensor's M6
 pins. It must connect exactly the sensor's ``VDD_SNS`` pin and its own port,
 and every shape of it must lie over the sensor and its halo. On the final
-layout of run r17 the net connects ``u_sensor/VDD_SNS`` and the port alone,
+layout of release 1.0 (run c01) the net connects ``u_sensor/VDD_SNS`` and
+the port alone,
 with 86 shapes, none outside the sensor and its halo. The sensor is taken as a
 1 mW load. If the power team delivers views of its own, compare them with
 these before you replace them, because the block is timed to these figures.
@@ -693,7 +699,7 @@ testbench's ``workload`` test. That test configures 64 queues, 16 in each
 bank, with rings of 16 entries, warms up for 300 cycles and then measures over
 2,000 cycles, in which each port sends one operation per cycle and the two
 ports send to different banks. The power window is the measured span, 7,011.7
-to 9,235.7 ns of the simulation, in sign-off runs s04 and s07 alike.
+to 9,235.7 ns of the simulation, in every sign-off run of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -703,16 +709,16 @@ to 9,235.7 ns of the simulation, in sign-off runs s04 and s07 alike.
      - Run
      - Counted
    * - ``qbank``, each copy
-     - 46.3 mW
-     - sign-off run s04, on the layout of run r13
+     - 46.31 mW
+     - sign-off run s16, on the layout of release 1.0 (run c01)
      - The bank's cells and its 7 SRAMs
    * - ``qcache``, top alone
      - 20.9 mW
      - sign-off run s05, on the layout of run r14
      - The top's own cells and macros, without the banks
    * - ``qcache`` with its four banks
-     - 207.05 mW
-     - sign-off run s15, on the layout of runs r27 and e17
+     - 206.9 mW
+     - sign-off run s17, on the layout of release 1.0 (run c01)
      - The top and each bank at its own 46.31 mW
 
 All three are estimates, because they rest on the typical-only SRAM models.
@@ -732,24 +738,26 @@ checks judge is open on the layouts named above.
 Other limits that you should know:
 
 * Sign-off's DRC of the top ran on a sample of the die's windows (165 of
-  825, sign-off run s15). LVS and the routing check passed.
-* Release 1.0 waits for ``make signoff`` from a clean clone. Such a build
-  (run c01) gives a partition that differs from the one signed off in run
-  s12 from its tree stage on: that stage orders the SRAMs by their handles'
-  addresses, which change from run to run, so their clock buffers take
-  other names and the layout after them differs. Each clean build is
-  therefore a layout of its own, signed off on its own (c01's partition gave
-  SIGNOFF PASS).
-* Two of the banks' ``scan_in[7]`` pins (``u_bank2``, ``u_bank3``) reach
-  their pin with more than 60 ps of slew at SS, the slew at which the
-  partition's views are taken; flat timing passes their paths (run e17).
+  825, sign-off run s17). LVS and the routing check passed.
+* A clean build does not repeat another exactly. The partition's tree stage
+  orders the SRAMs by their handles' addresses, which change from run to
+  run, so their clock buffers take other names and the layout after them
+  differs: release 1.0 (run c01) differs from the main build, signed off in
+  runs s12 and s15, from the partition's tree stage on. Each clean build is
+  therefore a layout of its own, signed off on its own; the hand-off set is
+  c01's.
+* Five bank inputs reach their pins with more than 60 ps of slew at SS, the
+  slew at which the partition's views are taken: ``scan_in[7]`` of
+  ``u_bank0`` to ``u_bank3`` at 70.1, 83.7, 80.2 and 66.3 ps, and
+  ``u_bank3/req_entry[13]`` at 62.2 ps (a scratch OpenROAD session on c01's
+  final layout and parasitics). Flat timing passes their paths (run c01).
 * The partitions' timing views hold each input's setup and hold as one
   number at an ideal slew at the pin (so does the top's Liberty in the
   hand-off set, which ``write_timing_model`` writes the same way). Drive the
   top's inputs with a buffer close to the pin: in run r25 a bank input at
   291 ps of slew read 88 ps slower inside the bank than its view said.
 * The sensor's Liberty starts its load index at 2.88 fF, so a lightly loaded
-  code bit reads a clock to output of 196.1 ps at SS, extrapolated below the
+  code bit reads a clock to output of 196.0 ps at SS (run c01), extrapolated below the
   table, against the 200 ps of the power team's figure.
 * Each level's three SPEF files are one extraction, because the ASAP7
   platform has one RC corner.

@@ -1,5 +1,5 @@
-Clean build from committed files (run c01, in progress)
-========================================================
+Clean build from committed files (run c01)
+==========================================
 
 Run c01 builds both levels in a new clone of the repository with an empty
 ``build/`` (a link to an empty folder), by make alone, for the release's
@@ -111,8 +111,10 @@ Its clock pins read up to 58.9 ps at TT (5 over the stage's 50 ps mark,
 none over sign-off's 60 ps). The final stage (fill, extraction, GDS with
 the banks merged) then ran by make in 3 minutes.
 
-Open
-----
+Sign-off
+--------
 
-The top's sign-off and the project's checks on c01 have not run; they
-follow by ``make signoff`` in the same clone, and then the release runs.
+``make signoff`` in the clone, pulled to commit d1f857d (which changes only
+records and docs after 5ad0bb4), found every stage up to date and passed
+every step in 1 h 20 min; the release runs s16 and s17 followed. Both are in
+``release_1.0.rst``.

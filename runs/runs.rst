@@ -778,7 +778,33 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - the top routed with no marker in 3 h 39 min at 14 threads (peak
        28.0 GB); its ECO (one round, 31.6 minutes) read setup +8.8 ps,
        hold +8.3 ps at FF, flat +13.4 ps and +4.3 ps; final stage built;
-       sign-off follows, see ``c01_clean_build.rst``
+       ``make signoff`` at d1f857d passed every step in 1 h 20 min
+       (``qcache`` SIGNOFF PASS, 29 passed; flat timing, targets, scan
+       shift, four-state, hand-off); the build of release 1.0, see
+       ``c01_clean_build.rst`` and ``release_1.0.rst``
+   * - s16
+     - d1f857d
+     - ``qbank``
+     - whole ``signoff run --release -j 4`` on c01
+     - +48.3
+     - 
+     - +6.2 at FF
+     - 
+     - passed
+     - SIGNOFF PASS under the release bars, 29 passed, nothing open; lock
+       compared; 34 minutes
+   * - s17
+     - d1f857d
+     - ``qcache``
+     - whole ``signoff run --release -j 10`` on c01
+     - +8.8 (``func`` at SS)
+     - 
+     - +8.3 at FF, +11.1 at SS
+     - 
+     - DRC (165 of 825 windows), LVS and routing passed
+     - SIGNOFF PASS under the release bars, 30 passed, nothing open; lock
+       compared; clock pins up to 58.9 ps at TT; IR 1.48%; 206.9 mW;
+       51 minutes
 
 Records
 -------
@@ -806,6 +832,7 @@ Records
    e06_e12_held_route_eco
    e13_e17_flat_eco
    c01_clean_build
+   release_1.0
    rtl_freeze
    bench_and_mutants
    target_scripts

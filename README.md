@@ -14,69 +14,84 @@ the two handle tables and the sensor, and the partition `qbank`, hardened once
 and placed four times. The specification, the port and register interface,
 the review table and the integration notes are in `doc/`.
 
-![qcache routed in runs r27 and e17, with the four banks, the two tables and the sensor](runs/qcache_routed_e17.png)
+## Release 1.0
 
-## Status
+Release 1.0 is commit d1f857d, built from committed files in a new clone
+with an empty `build/` (run c01) and signed off from that build: `make
+signoff` ran every step to its end and passed, and both levels gave SIGNOFF
+PASS under the release bars, with nothing open: the partition `qbank` in
+run s16 and the top `qcache` in run s17. The record is
+`runs/release_1.0.rst`; later commits change only records and docs. SRAM
+timing and power rest on the fakeram typical-only models, so every slack,
+power and IR figure below is an estimate.
 
-Both levels pass sign-off, and flat timing across both levels now passes
-too. The top `qcache` gave SIGNOFF PASS in run s15 (commit 5ad0bb4,
-29 checks passed) on the layout of runs r27 and e17, and the partition `qbank` gave
-SIGNOFF PASS under the release bars, with nothing open, in run s12 (commit
-5484927, layout of run r13). Flat timing passes in both modes at SS and FF
-on e17's layout (worst boundary setup +8.8 ps and hold +6.9 ps, `func` at
-SS), as do the clock-tree and layout targets, scan shift, the floorplan
-check and four-state, and `signoff/pending` is empty. Release 1.0 is not
-made: the top has had no `signoff run --release`, and `make signoff` has
-not yet run to its end from a clean clone. A clean build (run c01,
-`runs/c01_clean_build.rst`) signed off its own partition and routed the
-top with no marker (3 h 39 min at 14 threads); its partition differs from the main
-build's from the tree stage on, because that stage orders the SRAMs by
-their handles' addresses. The RTL is frozen (see `runs/rtl_freeze.rst`),
-with the partition's outline fixed at 90.396 x 115.56 um, also a locked
-goal, and its pins fixed by a pin plan.
+![qcache of release 1.0 (run c01): the four banks in the corners, the two handle tables beside the central spine, the sensor at the centre](runs/qcache_routed_c01.png)
 
-The top was routed with no marker in run r27 (3 h 7 min of detailed route
-at 14 threads). Its ECO stage (runs e06 to e17,
-`runs/e06_e12_held_route_eco.rst` and `runs/e13_e17_flat_eco.rst`) judges
-the routed top as sign-off does, one corner a session with the parasitics
-read before the constraints, and judges the partition boundaries by flat
-timing; on r27's route it mended the slew pins, the slow clock pins, hold,
-and the boundary paths (a repeater halfway along each bank's slow
-`scan_in[7]` net, delay cells before the top's endpoints of hold paths out
-of the banks), in two rounds that ran end to end by make in 51.5 minutes,
-routing only the changed nets (258 and 64) with every other net held, with
-no marker. SRAM timing rests on the fakeram typical-only models, so every
-slack and power figure is an estimate. `make handoff` wrote the hand-off set
-from s15's layouts. The run table in `runs/runs.rst` gives the commit of
-each run named below.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 | Run |
 | --- | --- | --- | --- |
-| Clock | 900 MHz (1,111 ps) | met at both levels in sign-off, both modes | s08, s15 |
-| `qbank` setup WNS at SS | 0 ps | +48.6 ps extracted, both modes | s08 |
-| `qbank` hold WNS | 0 ps | +6.6 ps extracted | s08 |
-| `qcache` setup WNS at SS | 0 ps | +20.7 ps in sign-off in `func`, +4,479 ps in `shift` (the same in the ECO stage's own timing) | e17, s15 |
-| `qcache` hold WNS | 0 ps | +7.7 ps at FF, +9.0 ps at SS, +12.8 ps at TT in sign-off, both modes | e17, s15 |
-| Throughput | 2,000 operations per 1,000 cycles | 2,000 | bench `workload` |
-| Contention-free latency | at most 15 cycles | 12 | bench `workload` |
-| Alarm to stalled issue | at most 4 cycles | 2.82 | bench `alarm` |
-| `qbank` cells | 46,000 (limit), about 9,500 planned | 9,505 synthesized, 10,365 routed | s04, r13 |
-| `qcache` own cells | 30,000 (limit), 15,000 planned | 15,926 synthesized, 20,853 routed | s15, e17 |
-| `RESP_DEPTH` | 12 to 22 | 22 | r01 |
-| Partition utilization | 56% | 56.0% placed, 57.5% routed | r13 |
-| Top aspect | about 4:3 | 1.33 (328.3 x 246.2 um) | r11 |
-| Channels between partitions | at most 12 um | 10.8 um | r11 |
-| SLVT share | at most 25% per level | 4.7% (`qbank` routed), 2.8% (`qcache` routed) | r13, e17 |
-| Clock skew, insertion | 111 ps; 333 ps partition, 556 ps top | `qbank` 52.0 ps and 253.2 ps at SS; `qcache` 100.8 ps and 550.9 ps at SS | r13, e17 |
-| Line and branch coverage | 90% | 100% and 100% at both levels | c01 to c04 |
-| Mutants caught | at least 85% at each level | `qbank` 93.3%, 95% in control; `qcache` 30 of 30, 20 of 20 in control | s08, m03 |
-| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 0.66%; `qcache` VDD 1.25%, VSS 1.48% (10.4 mV), `VDD_SNS` 0.04%, with the banks' power | s08, s15 |
-| Slew | Liberty's and the SDC's limits | `qbank` met, worst 300.5 ps against 320 ps; `qcache` met, worst 288.2 ps, clock pins at TT worst 49.2 ps against 60 ps | s08, s15 |
-| Power | | `qbank` 46.3 mW; `qcache` 207.05 mW with the banks (estimates) | s08, s15 |
-| DRC, LVS | no class beyond a stock block's | `qbank` passed; `qcache` DRC passed on 165 of 825 windows, LVS passed | s08, s15 |
-| Routing markers | none | none at either level | r13, e17 |
-| Flat timing across both levels | met in both modes | met: worst boundary setup +8.8 ps (into `u_bank0`) and hold +6.9 ps (out of `u_bank0`), `func` at SS; `shift` over +42 ps | e17 |
-| Scan shift, four-state | every chain flushes; no control output unknown | 48 chains; 0 of 13,718 samples unknown on the final netlists | e17 |
+| Clock | 900 MHz (1,111 ps) | met at both levels, both modes, SS, TT and FF | s16, s17 |
+| `qbank` setup WNS at SS | 0 ps | +48.3 ps | s16 |
+| `qbank` hold WNS | 0 ps | +6.2 ps at FF, +29.2 ps at SS, +14.4 ps at TT | s16 |
+| `qcache` setup WNS at SS | 0 ps | +8.8 ps in `func`, +4,482 ps in `shift` | s17 |
+| `qcache` hold WNS | 0 ps | +8.3 ps at FF, +11.1 ps at SS, +11.7 ps at TT, both modes | s17 |
+| Flat timing across both levels | met in both modes | met: `func` setup +13.4 ps (into `u_bank2`) at SS, hold +12.5 ps at SS and +4.3 ps (out of `u_bank0`) at FF; `shift` over +49 ps | c01 (`make signoff`) |
+| Throughput | 2,000 operations per 1,000 cycles | 2,000 | s17, bench `workload` |
+| Contention-free latency | at most 15 cycles | 12 | s17, bench `workload` |
+| Alarm to stalled issue | at most 4 cycles | 2.82 | s17, bench `alarm` |
+| `qbank` cells | 46,000 (limit), about 9,500 planned | 9,505 synthesized, 10,365 routed | s16, c01 |
+| `qcache` own cells | 30,000 (limit), 15,000 planned | 15,926 synthesized, 20,912 routed | s17, c01 |
+| `RESP_DEPTH` | 12 to 22 | 22 | RTL of d1f857d (since r01) |
+| Partition outline, utilization | 10,446.5 um2 (locked goal); 56% | 10,446 um2; 57.5% routed | s16, c01 |
+| Top aspect | about 4:3 | 1.333 (328.32 x 246.24 um) | c01 |
+| Channels between partitions | at most 12 um | 10.82 um | c01 |
+| SLVT share | at most 25% per level | 4.7% (`qbank`), 2.6% (`qcache`) | c01 |
+| Clock skew, insertion at SS | 111 ps; 333 ps partition, 556 ps top | `qbank` 52.0 ps and 253.5 ps; `qcache` `core_clk` 98.5 ps and 531.2 ps, `ahb_clk` 25.7 ps and 215.4 ps | c01 |
+| Line and branch coverage | 90% | 100% and 100% at both levels | s16, s17 |
+| Mutants caught | at least 85% at each level | `qbank` 28 of 30 (93.3%), 19 of 20 in control; `qcache` 30 of 30, 20 of 20 in control | s16, s17 |
+| Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 0.66%; `qcache` VDD 1.25%, VSS 1.48%, `VDD_SNS` 0.04%, with each bank at its own power | s16, s17 |
+| Slew | Liberty's and the SDC's limits | `qbank` worst 300.2 ps, `qcache` 291.3 ps, against 320 ps; clock pins at TT 37.3 ps and 58.9 ps against 60 ps | s16, s17 |
+| Power at TT, `workload` | | `qbank` 46.31 mW; `qcache` 206.9 mW with the banks | s16, s17 |
+| DRC, LVS, routing | no class beyond a stock block's; no routing marker | passed at both levels, no marker; the top's deck ran on 165 of 825 windows | s16, s17 |
+| Scan shift, four-state | every chain flushes; no control output unknown | 8 chains a bank, 48 through both levels; 0 of 13,718 samples unknown on the RTL and on the final netlists | c01 (`make signoff`) |
+
+Closed: every target above, and everything that sign-off and the project's
+own checks judge; `signoff/pending` is empty. Open, as limits that stand
+(integration notes, section Known limits): every SRAM figure is an estimate
+on the fakeram typical-only models; the top's DRC covers a sample of 165 of
+its 825 windows; five bank inputs reach their pins with 62 to 84 ps of slew,
+over the 60 ps at which the partition's views are taken, and pass flat
+timing; the partition's tree stage orders the SRAMs by their handles'
+addresses, so two clean builds differ from that stage on, and each is a
+layout of its own (c01 is the one released); the top's tree, route, final
+and scan-stitching scripts still repeat parts of `flow/common/`.
+
+To rebuild the release, clone the repository at d1f857d (or later), make
+`build/` a link to an empty folder outside the checkout, and run `make
+signoff` (about 8.5 hours on 15 cores; the top's detailed route takes 14
+threads and about 28 GB). It builds both levels to GDS, runs sign-off, the
+project's checks and flat timing, and writes the hand-off set with its
+manifest to `build/handoff/` (GDS, netlists and the flat netlist, LEF,
+Liberty, SDC and SPEF of both levels, partition budgets, sensor views, flat
+timing and supply evidence); the integration notes in
+`doc/integration.rst` say what each file is.
+
+## How the design got here
+
+Before the release the main build's top was signed off in run s15 (commit
+5ad0bb4, layout of runs r27 and e17) and its partition under the release
+bars in run s12 (commit 5484927, layout of run r13); the release build c01
+is a layout of its own, built by the flow of commit 5ad0bb4, which d1f857d
+leaves unchanged. The top's ECO stage (runs
+e06 to e17, `runs/e06_e12_held_route_eco.rst` and
+`runs/e13_e17_flat_eco.rst`) judges the routed top as sign-off does, one
+corner a session with the parasitics read before the constraints, and
+judges the partition boundaries by flat timing; it mends slew pins, slow
+clock pins, hold and the boundary paths on the routed database and routes
+only the changed nets (c01: one round, 53 cells, 168 nets, 31.6 minutes,
+no marker). The RTL is frozen (`runs/rtl_freeze.rst`), with the
+partition's outline fixed at 90.396 x 115.56 um, also a locked goal, and
+its pins fixed by a pin plan. The run table in `runs/runs.rst` gives the
+commit of each run named here.
 
 ## Tools
 
