@@ -89,6 +89,10 @@ the pauses between the steps.
 The hand-off manifest of this run is ``runs/handoff_manifest.csv`` (run
 c01, commit d1f857d).
 
+After the release runs, ``signoff run --record`` on c01's layouts (runs s18
+and s19, SIGNOFF PASS on both levels) renewed ``runs/signoff.csv``, the
+figures that later sign-off runs are held to, from the released layouts.
+
 Release runs
 ------------
 

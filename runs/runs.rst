@@ -805,6 +805,28 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - SIGNOFF PASS under the release bars, 30 passed, nothing open; lock
        compared; clock pins up to 58.9 ps at TT; IR 1.48%; 206.9 mW;
        51 minutes
+   * - s18
+     - 81680de
+     - ``qbank``
+     - whole ``signoff run --record -j 4`` on c01
+     - +48.3
+     - 
+     - +6.2 at FF
+     - 
+     - passed
+     - SIGNOFF PASS, 28 passed; renewed the partition's rows of
+       ``runs/signoff.csv`` from the release layout
+   * - s19
+     - 81680de
+     - ``qcache``
+     - whole ``signoff run --record -j 7`` on c01
+     - +8.8 (``func`` at SS)
+     - 
+     - +8.3 at FF
+     - 
+     - DRC (165 of 825 windows), LVS and routing passed
+     - SIGNOFF PASS, 29 passed; renewed the top's rows of
+       ``runs/signoff.csv`` from the release layout; 84 minutes
 
 Records
 -------

@@ -9,29 +9,29 @@ qbank,core_area_um2,10006
 qbank,die_area_um2,10446.2
 qbank,excepted_endpoints,678
 qbank,exceptions,8
-qbank,hold_slack_ns,0.006625
+qbank,hold_slack_ns,0.006181
 qbank,max_delays_ns,11.111
 qbank,period_ns,1.111
-qbank,power_mw,46.3099
-qbank,setup_slack_ns,0.0486
+qbank,power_mw,46.31
+qbank,setup_slack_ns,0.04831
 qbank,synth_cells,9505
 qbank,timed_endpoints,14098
-qbank,wire_length_um,109593
+qbank,wire_length_um,109611
 qcache,bench_alarm_stall_cycles,2.82
 qcache,bench_latency_cycles,12
 qcache,bench_ops_per_kcycle,2000
 qcache,bench_window_end_ns,9235.7
 qcache,bench_window_start_ns,7011.7
-qcache,cell_area_um2,3784.59
+qcache,cell_area_um2,3787.81
 qcache,core_area_um2,78904.6
 qcache,die_area_um2,80845.5
 qcache,excepted_endpoints,806
 qcache,exceptions,18
-qcache,hold_slack_ns,0.007738
+qcache,hold_slack_ns,0.008295
 qcache,max_delays_ns,11.111
 qcache,period_ns,1.111
-qcache,power_mw,207.049
-qcache,setup_slack_ns,0.020677
+qcache,power_mw,206.904
+qcache,setup_slack_ns,0.00875
 qcache,synth_cells,15926
 qcache,timed_endpoints,24113
-qcache,wire_length_um,369866
+qcache,wire_length_um,373546
