@@ -953,7 +953,10 @@ from the synthesized area at 56% utilization.
 Main figures
 ------------
 
-The figures below are derived from this plan. None has been measured yet.
+The figures below are derived from this plan. The last column gives what
+release 1.0 measured (commit d1f857d: the clean build of run c01 and its
+sign-off runs s16 and s17, in the run records); figures through the SRAMs
+are estimates on their typical-only models.
 
 .. list-table::
    :header-rows: 1
@@ -965,43 +968,46 @@ The figures below are derived from this plan. None has been measured yet.
    * - latency without contention
      - 15 cycles
      - 12 cycles
-     - not yet measured
+     - 12 cycles (the ``workload`` test, sign-off run s17)
    * - throughput
      - 2,000 operations per 1,000 cycles
      - 2,000
-     - not yet measured
+     - 2,000 (the ``workload`` test, sign-off run s17)
    * - alarm to refused issue
      - 4 cycles
      - 2.82 cycles
-     - not yet measured
+     - 2.82 cycles (the ``alarm`` test, sign-off run s17)
    * - response buffer entries to stream
      - 12 to 22 entries
      - 6, leaving 14 for backpressure at 20
-     - not yet measured
+     - not measured by itself; built with 22 entries, at which the
+       throughput above is met
    * - bank input queue, top response queue
      - none
      - 4 and 4 (four-cycle credit loops)
-     - not yet measured
+     - not measured by itself; the throughput above is met
    * - die
      - about 4:3
      - 360 x 270 um
-     - not yet measured
+     - 328.32 x 246.24 um, 1.333 (run c01)
    * - partition utilization
      - 56%
      - width about 122 um (estimate)
-     - not yet measured
+     - 90.396 x 115.56 um; 56.0% placed in run r13, 57.5% routed
+       (run c01)
    * - static IR drop on ``VDD``
      - 3%
      - 1.0% partition and 2.0% top
-     - not yet measured
+     - 0.66% partition (sign-off run s16) and 1.25% top (``VSS``
+       1.48%, sign-off run s17)
    * - static IR drop on ``VDD_SNS``
      - 2%
      - 9.8 ohm from bump to sensor
-     - not yet measured
+     - 0.04% (sign-off run s17)
    * - scan chain length
      - 600 flops
      - 48 chains
-     - not yet measured
+     - 48 chains, the longest 401 flops (run c01)
 
 ``make targets-qbank`` and ``make targets-qcache`` measure the floorplan, SLVT,
 sensor supply and clock tree targets that the sign-off command does not judge
