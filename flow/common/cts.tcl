@@ -101,9 +101,12 @@ puts "$design: [llength $leaf_nets] leaf nets on the ungated tree"
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the net
 # two levels above the nearest leaf. With its own buffer and the long wire
 # into the SRAM column it then arrives with the flops or a little before,
-# which the SRAM's read paths and 50 ps input hold both want.
+# which the SRAM's read paths and 50 ps input hold both want. The SRAMs are
+# taken in name order, so that each buffer's name goes to the same SRAM in
+# every run.
 set sram_buffer_index 0
-foreach inst [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]] {
+foreach name [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getName}]] {
+  set inst [$block findInst $name]
   set pins [lmap iterm $sram_clock_pins {
     if {[$iterm getInst] != $inst} continue
     set iterm
