@@ -20,19 +20,20 @@ build/qbank/5_scan.odb build/qbank/reports/scan_chains.txt &: build/qbank/stamps
 	$(call run_stage,qbank,5_scan,$(OPENROAD_ROUTE) flow/common/scan_stitch.tcl)
 
 # Clock tree and repair
-build/qbank/stamps/cts.md5: build/qbank/5_scan.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/cts.tcl FORCE
+build/qbank/stamps/cts.md5: build/qbank/5_scan.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/corners.tcl flow/common/cts.tcl \
+	flow/qbank/tree_macros.tcl flow/qbank/tree_balance.tcl FORCE
 	$(stamp)
 build/qbank/5_cts.odb: build/qbank/stamps/cts.md5
 	$(call run_stage,qbank,5_cts,SDC=$(QBANK_SDC) $(OPENROAD_ROUTE) flow/common/cts.tcl)
 
 # Global route and repair
-build/qbank/stamps/grt.md5: build/qbank/5_cts.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/route.tcl FORCE
+build/qbank/stamps/grt.md5: build/qbank/5_cts.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/corners.tcl flow/common/route.tcl FORCE
 	$(stamp)
 build/qbank/5_1_grt.odb: build/qbank/stamps/grt.md5
 	$(call run_stage,qbank,5_1_grt,SDC=$(QBANK_SDC) STEP=global $(OPENROAD_ROUTE) flow/common/route.tcl)
 
 # Detailed route
-build/qbank/stamps/route.md5: build/qbank/5_1_grt.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/route.tcl FORCE
+build/qbank/stamps/route.md5: build/qbank/5_1_grt.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/corners.tcl flow/common/route.tcl FORCE
 	$(stamp)
 build/qbank/5_2_route.odb: build/qbank/stamps/route.md5
 	$(call run_stage,qbank,5_2_route,SDC=$(QBANK_SDC) STEP=detailed $(OPENROAD_ROUTE) flow/common/route.tcl)
@@ -53,7 +54,7 @@ build/qbank/5_4_eco.odb: build/qbank/stamps/eco.md5
 	$(call run_stage,qbank,5_4_eco,SDC=$(QBANK_SDC) $(OPENROAD_ROUTE) flow/common/eco.tcl)
 
 # Fill, extraction and stream
-build/qbank/stamps/final.md5: build/qbank/5_4_eco.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/finish.tcl FORCE
+build/qbank/stamps/final.md5: build/qbank/5_4_eco.odb $(QBANK_SDC) $(BACKEND_COMMON) flow/common/corners.tcl flow/common/finish.tcl FORCE
 	$(stamp)
 build/qbank/6_final.odb build/qbank/6_final.def build/qbank/6_final.v build/qbank/6_final.spef \
 	build/qbank/6_final.gds &: build/qbank/stamps/final.md5

@@ -1,6 +1,6 @@
 # Top back end, from the placed top to sign-off
 
-QCACHE_BACKEND := $(QCACHE_CONFIG) flow/qcache/corners.tcl
+QCACHE_BACKEND := $(QCACHE_CONFIG) flow/common/corners.tcl
 QCACHE_BANK_VIEWS := $(QBANK_VIEWS)/qbank.lef $(QBANK_VIEWS)/qbank_ss.lib $(QBANK_VIEWS)/qbank_ff.lib
 
 # Detailed routing of the top reached 25 GB at ten threads (run r11), which
@@ -21,30 +21,30 @@ eco-qcache: build/qcache/5_4_eco.odb
 final-qcache: build/qcache/6_final.odb build/qcache/6_final.gds
 
 # Scan chains
-build/qcache/stamps/scan.md5: build/qcache/4_place.odb $(QCACHE_CONFIG) flow/qcache/scan_stitch.tcl FORCE
+build/qcache/stamps/scan.md5: build/qcache/4_place.odb $(QCACHE_CONFIG) flow/common/scan_stitch.tcl FORCE
 	$(stamp)
 build/qcache/5_scan.odb build/qcache/reports/scan_chains.txt &: build/qcache/stamps/scan.md5
-	$(call run_stage,qcache,5_scan,$(OPENROAD_TOP) flow/qcache/scan_stitch.tcl)
+	$(call run_stage,qcache,5_scan,$(OPENROAD_TOP) flow/common/scan_stitch.tcl)
 
 # Clock trees and repair
 build/qcache/stamps/cts.md5: build/qcache/5_scan.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \
-	flow/qcache/cts.tcl flow/qcache/branches.tcl FORCE
+	flow/common/cts.tcl flow/qcache/tree_macros.tcl flow/qcache/tree_balance.tcl flow/qcache/branches.tcl FORCE
 	$(stamp)
 build/qcache/5_cts.odb: build/qcache/stamps/cts.md5
-	$(call run_stage,qcache,5_cts,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/qcache/cts.tcl)
+	$(call run_stage,qcache,5_cts,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/common/cts.tcl)
 
 # Global route and repair
-build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/qcache/route.tcl flow/qcache/branches.tcl \
+build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/common/route.tcl flow/qcache/grt_steps.tcl flow/qcache/branches.tcl \
 	flow/qcache/bank_inputs.tcl flow/common/ports.tcl flow/common/hold_mend.tcl flow/common/clock_split.tcl flow/common/clock_slews.tcl FORCE
 	$(stamp)
 build/qcache/5_1_grt.odb: build/qcache/stamps/grt.md5
-	$(call run_stage,qcache,5_1_grt,SDC=$(QCACHE_SDC) STEP=global $(OPENROAD_TOP) flow/qcache/route.tcl)
+	$(call run_stage,qcache,5_1_grt,SDC=$(QCACHE_SDC) STEP=global $(OPENROAD_TOP) flow/common/route.tcl)
 
 # Detailed route
-build/qcache/stamps/route.md5: build/qcache/5_1_grt.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/qcache/route.tcl FORCE
+build/qcache/stamps/route.md5: build/qcache/5_1_grt.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/common/route.tcl FORCE
 	$(stamp)
 build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
-	$(call run_stage,qcache,5_2_route,SDC=$(QCACHE_SDC) STEP=detailed $(OPENROAD_TOP_ROUTE) flow/qcache/route.tcl)
+	$(call run_stage,qcache,5_2_route,SDC=$(QCACHE_SDC) STEP=detailed $(OPENROAD_TOP_ROUTE) flow/common/route.tcl)
 
 # Timing repair on the routed top
 build/qcache/stamps/eco.md5: build/qcache/5_2_route.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \
@@ -58,12 +58,12 @@ build/qcache/5_4_eco.odb: build/qcache/stamps/eco.md5
 
 # Fill, extraction and stream with the banks merged
 build/qcache/stamps/final.md5: build/qcache/5_4_eco.odb build/qbank/6_final.gds $(QCACHE_SDC) $(QCACHE_BACKEND) \
-	flow/qcache/finish.tcl FORCE
+	flow/common/finish.tcl FORCE
 	$(stamp)
 build/qcache/6_final.odb build/qcache/6_final.def build/qcache/6_final.v build/qcache/6_final.spef \
 	build/qcache/6_final.gds &: \
 	build/qcache/stamps/final.md5
-	$(call run_stage,qcache,6_final,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/qcache/finish.tcl)
+	$(call run_stage,qcache,6_final,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/common/finish.tcl)
 
 # Sign-off
 signoff-qcache: build/qcache/6_final.odb build/qcache/6_final.gds build/qcache/1_synth.v

@@ -34,19 +34,19 @@ done
 echo "scan_shift: $level from ${netlists[*]}"
 
 # Parse a chain report into index, length, inversion and clock
-# The partition's report names no clock, because the bank has only clk.
+# The partition's chains name its clk, which is core_clk at the top.
 parse_chains() {
   awk -v file="$1" -v default_clock="$2" '
     BEGIN { count = 0 }
     /^[[:space:]]*$/ { next }
     {
-      pattern = "^chain [0-9]+ scan_in\\[[0-9]+\\] scan_out\\[[0-9]+\\] [0-9]+ flops (true|inverted) first [^ ]+ last [^ ]+( clock (core_clk|ahb_clk))?$"
+      pattern = "^chain [0-9]+ scan_in\\[[0-9]+\\] scan_out\\[[0-9]+\\] [0-9]+ flops (true|inverted) first [^ ]+ last [^ ]+( clock (core_clk|ahb_clk|clk))?$"
       if ($0 !~ pattern || $3 != "scan_in[" $2 "]" || $4 != "scan_out[" $2 "]" || $2 != count) {
         printf "scan_shift: FAIL %s line %d does not parse: %s\n", file, NR, $0 > "/dev/stderr"
         bad = 1
         exit 1
       }
-      clock = NF >= 13 ? $13 : default_clock
+      clock = NF >= 13 && $13 != "clk" ? $13 : default_clock
       if (clock == "") {
         printf "scan_shift: FAIL %s line %d names no clock\n", file, NR > "/dev/stderr"
         bad = 1

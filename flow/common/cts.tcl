@@ -12,42 +12,30 @@ set dbu [$block getDbUnitsPerMicron]
 set start [clock seconds]
 
 # Read Liberty for the slow and fast corners
-# The SRAMs have a typical view only, which serves both corners.
-define_corners SS FF
-set liberty_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach corner {SS FF} {
-  foreach flavour {L R SL} {
-    dict for {group date} $liberty_dates {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib*]
-    }
-  }
-  foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-  }
-}
+source $root/flow/common/corners.tcl
 
 # Read constraints with scan enable free
 # Shift paths are then timed at the functional period, so that hold repair
-# covers the scan inputs and every flop-to-flop scan hop.
+# covers the scan inputs and every scan hop.
 set ::leave_scan_enable_free 1
 read_sdc $sdc
 source $root/flow/common/parasitics.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 
-# Take the SRAM clock pins off the clock net
-# The tree builder would put them on a macro tree of their own, clocked well
-# before the flops, so they are hung on the register tree afterwards.
-set clock_net [$block findNet clk]
-set sram_clock_pins {}
+# Take the macro clock pins off the clock net
+# The tree builder would put the macros on a tree of their own, clocked far
+# from the flops, so they are hung on the register tree afterwards.
+set clock_net [$block findNet $clock_port]
+set macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend sram_clock_pins $iterm
+    lappend macro_clock_pins $iterm
   }
 }
-foreach iterm $sram_clock_pins {
+foreach iterm $macro_clock_pins {
   $iterm disconnect
 }
-puts "$design: [llength $sram_clock_pins] SRAM clock pins taken off clk"
+puts "$design: [llength $macro_clock_pins] macro clock pins taken off $clock_port"
 
 # Build the tree
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -58,7 +46,7 @@ puts "$design: tree built after [expr {[clock seconds] - $start}] s"
 
 # Find the leaf nets of the ungated tree
 # A leaf net is driven by a tree buffer and loads flops. It belongs to the
-# ungated tree when its buffers lead back to the clk port and not to a gate.
+# ungated tree when its buffers lead back to the clock port and not to a gate.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -91,54 +79,14 @@ foreach net [$block getNets] {
       incr flops
     }
   }
-  if {$flops > 0 && [tree_root $net] == "clk"} {
+  if {$flops > 0 && [tree_root $net] == $clock_port} {
     lappend leaf_nets $net
   }
 }
 puts "$design: [llength $leaf_nets] leaf nets on the ungated tree"
 
-# Hang each SRAM on the register tree
-# Each SRAM gets a buffer of its own beside its clock pins, fed from the net
-# two levels above the nearest leaf. With its own buffer and the long wire
-# into the SRAM column it then arrives with the flops or a little before,
-# which the SRAM's read paths and 50 ps input hold both want. The SRAMs are
-# taken in name order, so that each buffer's name goes to the same SRAM in
-# every run.
-set sram_buffer_index 0
-foreach name [lsort -unique [lmap iterm $sram_clock_pins {[$iterm getInst] getName}]] {
-  set inst [$block findInst $name]
-  set pins [lmap iterm $sram_clock_pins {
-    if {[$iterm getInst] != $inst} continue
-    set iterm
-  }]
-  set pin_box [[lindex $pins 0] getBBox]
-  set best ""
-  set best_distance 0
-  foreach net $leaf_nets {
-    lassign [[driver_of $net] getLocation] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$best == "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set branch [[[driver_of $best] findITerm A] getNet]
-  set branch [[[driver_of $branch] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_sram_$sram_buffer_index]
-  set sram_net [odb::dbNet_create $block clknet_sram_$sram_buffer_index]
-  $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $sram_net
-  foreach iterm $pins {
-    $iterm connect $sram_net
-  }
-  $buffer setLocation [expr {[$pin_box xMax] + $dbu}] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  incr sram_buffer_index
-  puts [format "%s: %s clocked by %s from %s, beside leaf %s" $design [$inst getName] \
-    [$buffer getName] [$branch getName] [$best getName]]
-}
-detailed_placement
+# Hang the macros on the register tree
+source $root/flow/$level/tree_macros.tcl
 
 # Read constraints again with the tree built
 # The port budgets then count from the mean arrival of the built tree.
@@ -147,37 +95,83 @@ read_sdc $sdc
 estimate_parasitics -placement
 
 # Leave scan enable out of repair
-# scan_en is a constant in both sign-off modes, and its buffer tree would
-# otherwise be repaired against the functional period.
-set_false_path -from [get_ports scan_en]
+# Where it is not held by case analysis in repair, scan_en is a constant in
+# both sign-off modes, and its buffer tree would otherwise be repaired
+# against the functional period.
+if {!$scan_enable_held} {
+  set_false_path -from [get_ports scan_en]
+}
 
-# Report the tree
-report_clock_skew -setup
-report_clock_skew -hold
-report_clock_latency -clock core_clk
-set report $build/reports/cts_tree.txt
-report_clock_skew -setup > $report
-report_clock_skew -hold >> $report
-
-# Repair slew and capacitance
-# This buffers scan_en, which case analysis hid from repair during placement.
-repair_design
-detailed_placement
-estimate_parasitics -placement
-puts "$design: repair_design done after [expr {[clock seconds] - $start}] s"
+# Balance the tree and repair slew and capacitance
+source $root/flow/$level/tree_balance.tcl
 
 # Repair setup at the slow corner
+# Where scan enable is free in repair, it is held off for setup, or its
+# shift paths at the functional period would take the repair. It is freed
+# again for hold.
+if {$scan_enable_held} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 50
 puts "$design: setup repair done after [expr {[clock seconds] - $start}] s"
 
 # Repair hold at the fast corner
-# The HB delay cells are freed for hold. The 8 ps margin covers the 4 to 6 ps
-# by which flat timing reads hold inside a partition worse than the partition
-# alone. A 15 ps margin put a buffer on nearly every shift hop (2,426 in all).
+# The HB delay cells are freed for hold.
+if {$scan_enable_held} {
+  unset_case_analysis [get_ports scan_en]
+}
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin 8 -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_margin -max_buffer_percent 30
 set_dont_use {HB*xp67_ASAP7*}
+if {$scan_enable_held} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 puts "$design: hold repair done after [expr {[clock seconds] - $start}] s"
+
+# Repair setup again, keeping the hold buffers
+# Hold repair can put delay cells on nets that a long path shares with short
+# ones. Setup repair then resizes them, and a last hold pass mends what that
+# undoes.
+if {$repair_rounds > 1} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 50 -skip_buffer_removal
+  if {$scan_enable_held} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  unset_dont_use {HB*xp67_ASAP7*}
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_setup_margin -max_buffer_percent 30
+  set_dont_use {HB*xp67_ASAP7*}
+  if {$scan_enable_held} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  puts "$design: setup and hold repaired again after [expr {[clock seconds] - $start}] s"
+}
+
+# Count the hold buffers by what they feed
+# A buffer counts toward the first load at the end of its chain.
+proc chain_load {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match hold* [$load getName]]} {
+      return [chain_load $load]
+    }
+    set master [$load getMaster]
+    if {[$master isBlock]} {
+      return [$master getName]
+    }
+    return [expr {[[$iterm getMTerm] getName] == "SI" ? "scan input" : "other"}]
+  }
+  return "other"
+}
+set hold_loads [dict create]
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    dict incr hold_loads [chain_load $inst]
+  }
+}
+puts "$design: hold buffers by load: $hold_loads"
 
 # Legalize
 detailed_placement
@@ -186,7 +180,7 @@ check_placement
 global_connect
 estimate_parasitics -placement
 
-# Report timing
+# Report functional timing
 set report $build/reports/cts_timing.txt
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 >> $report

@@ -77,7 +77,7 @@ if {[llength $block_libs] > 0 && [view_digests] != [string trim $delivered_views
 }
 
 # Read Liberty for the slow and fast corners
-source [expr {$level == "qcache" ? "$root/flow/qcache/corners.tcl" : "$root/flow/common/corners.tcl"}]
+source $root/flow/common/corners.tcl
 
 # Read parasitics for both corners
 # ASAP7 has one set of extraction rules, which serves both corners. They come

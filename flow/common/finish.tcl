@@ -10,6 +10,8 @@ suppress_message STA 1111
 set start [clock seconds]
 
 # Fill every row
+# Fillers of all three flavours keep each gap's threshold implant that of a
+# neighbour.
 set fillers {}
 foreach flavour {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
@@ -25,19 +27,8 @@ write_def $build/6_final.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/6_final.v
 puts "$design: wrote $build/6_final.odb, .def and .v"
 
-# Read Liberty for the slow and fast corners
-define_corners SS FF
-set liberty_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
-foreach corner {SS FF} {
-  foreach flavour {L R SL} {
-    dict for {group date} $liberty_dates {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib*]
-    }
-  }
-  foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-  }
-}
+# Read constraints of the built tree
+source $root/flow/common/corners.tcl
 set ::clock_tree_built 1
 read_sdc $sdc
 
@@ -65,7 +56,7 @@ puts $channel $summary
 close $channel
 puts $summary
 
-# Write a KLayout technology with the platform's layer map
+# Write a KLayout technology with every LEF of the level
 # Absolute LEF paths keep the vias, whatever folder the DEF is read from.
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavour {L R SL} {
@@ -78,16 +69,17 @@ close $channel
 set lef_entries [join [lmap lef $lefs {string cat <lef-files> $lef </lef-files>}] ""]
 regsub {<lef-files>.*?</lef-files>} $technology $lef_entries technology
 file mkdir $build/gds
-set channel [open $build/gds/qbank.lyt w]
+set channel [open $build/gds/$design.lyt w]
 puts -nonewline $channel $technology
 close $channel
 
-# Stream out with cells kept as instances
-# The fakeram and fakeregfile macros have no layout, so their cells stay
-# empty, as their abstracts allow.
-set cell_gds [lmap flavour {L R SL} {string cat $platform/gds/asap7sc7p5t_28_ ${flavour} _220121a.gds}]
-set ::env(GDS_ALLOW_EMPTY) {fake(ram|regfile).*}
-exec klayout -zz -rd design_name=$design -rd in_def=$build/6_final.def -rd in_files=[join $cell_gds " "] \
-  -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$build/gds/qbank.lyt -rd layer_map= \
+# Stream out with the hardened blocks merged
+# The fakeram and fakeregfile macros and the sensor have no layout, so their
+# cells stay empty, as their abstracts allow.
+set merged_gds [lmap flavour {L R SL} {string cat $platform/gds/asap7sc7p5t_28_ ${flavour} _220121a.gds}]
+lappend merged_gds {*}$stream_blocks
+set ::env(GDS_ALLOW_EMPTY) $empty_cells
+exec klayout -zz -rd design_name=$design -rd in_def=$build/6_final.def -rd in_files=[join $merged_gds " "] \
+  -rd seal_file= -rd out_file=$build/6_final.gds -rd tech_file=$build/gds/$design.lyt -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 puts "$design: wrote $build/6_final.gds after [expr {[clock seconds] - $start}] s"
