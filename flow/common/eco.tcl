@@ -377,6 +377,16 @@ proc flat_misses {flat} {
   return $missed
 }
 
+# Boundary paths that flat timing lists under its margins
+# Only hold paths and setup paths into a partition are mended (see
+# flat_repairs), so only those call for another round.
+proc flat_under_margins {flat} {
+  return [llength [dict get $flat list]]
+}
+proc flat_mendable {flat} {
+  return [llength [lsearch -all -regexp [dict get $flat list] {^(hold_endpoint|hold_input|setup_input) }]]
+}
+
 proc report_flat {label flat} {
   global design build
   set parts {}
@@ -408,6 +418,10 @@ set partition_inputs_before [slow_partition_inputs $partition_master $partition_
 set flat_before [flat_judgement before $spef_before]
 report_flat "before ECO" $flat_before
 set missed [concat $missed [flat_misses $flat_before]]
+set mendable_before [flat_mendable $flat_before]
+if {$mendable_before > 0} {
+  lappend missed "$mendable_before boundary paths under the flat margins"
+}
 set channel [open $build/reports/eco_summary.txt a]
 puts $channel [format "%s before ECO: %d slew or capacitance violators, %d unbuffered ports, %d clock pins over %d ps and %d over %d ps at TT" \
   $design $violators_before [llength $ports_before] [llength $clock_misses_before] $clock_slew_signoff \
@@ -990,17 +1004,19 @@ close $channel
 puts $summary
 
 # Keep the output only when the router and timing are clean
-# A round whose route is clean but whose timing misses is followed by one
-# more round on its routed database, whose repairs then read extracted
-# wires on every net: the first round reads its new and changed nets from
-# global-route estimates, and in run e07 a shift path into a register on a
-# split clock net, over 14 ps of hold at FF on those estimates, came out of
-# the route just under 0 ps.
+# A round whose route is clean but whose timing misses, or leaves boundary
+# paths that it can mend under the flat margins, is followed by one more
+# round on its routed database. Its repairs then read extracted wires on
+# every net, where the first round read its changed nets from global-route
+# estimates.
 set missed [concat [missed_checks $after] [flat_misses $flat_after]]
-if {$markers == 0 && [llength $missed] > 0 && ![info exists ::env(ECO_ROUND)]} {
+set under_after [flat_under_margins $flat_after]
+set mendable_after [flat_mendable $flat_after]
+if {$markers == 0 && ([llength $missed] > 0 || $mendable_after > 0) && ![info exists ::env(ECO_ROUND)]} {
   set round1 [file rootname $output]_round1.odb
   file rename -force $routed $round1
-  puts "$design: ECO round 1 misses [join $missed {, }]; round 2 starts from $round1"
+  set reasons [concat $missed [expr {$mendable_after > 0 ? [list "$mendable_after boundary paths under the flat margins"] : {}}]]
+  puts "$design: ECO round 1 leaves [join $reasons {, }]; round 2 starts from $round1"
   set ::env(ECO_ROUND) 2
   set ::env(ECO_INPUT) $round1
   if {[catch {exec openroad -threads [thread_count] -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
@@ -1013,6 +1029,9 @@ if {$markers > 0 || [llength $missed] > 0} {
   set misses [expr {[llength $missed] ? [join $missed {, }] : "none"}]
   puts "$design: ECO failed with $markers routing markers and misses: $misses; kept $routed"
   exit 1
+}
+if {$under_after > 0} {
+  puts "$design: $under_after boundary paths stay under the flat margins after the last round (see the flat timing lists)"
 }
 file rename -force $routed $output
 puts "$design: wrote $output"

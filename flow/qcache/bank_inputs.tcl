@@ -1,12 +1,9 @@
 # Bank inputs driven from close by
-# The banks' timing views give each input's setup and hold as one number,
-# taken with an ideal slew at the pin, so the top's timing does not see how a
-# slow slew at a bank input slows the bank's own first cell. In run r25 a scan
-# input reached u_bank1 at 291 ps of slew over a 91 ps wire; the bank's hold
-# buffer behind the pin then took 401 ps, and flat timing missed setup by
-# 64.3 ps where timing by the views passed with 23.5 ps. After global route,
-# each bank input over the limit (SS, routed estimates) gets a buffer of its
-# own beside the pin. Returns the number of buffers.
+# The banks' views give each input's setup and hold at an ideal slew, so the
+# top's timing does not see how a slow input slows the bank's first cell.
+# After global route, each bank input over the limit (SS, routed estimates)
+# gets a stronger driver, and a buffer of its own beside the pin where that
+# is not enough. Returns the number of buffers.
 proc buffer_bank_inputs {master limit name} {
   global design
   set block [ord::get_db_block]
@@ -34,9 +31,42 @@ proc buffer_bank_inputs {master limit name} {
     puts "$design: no input of $master found"
     exit 1
   }
-  # Each buffer goes 2 um outside the bank's nearest edge, level with the pin
-  set step [expr {2 * $dbu}]
+  # Drive each slow input harder
+  # An inverter or a buffer beside the pin takes a larger cell of its kind.
+  # A driver far from the pin, such as a scan port's buffer at the die's
+  # lower edge, takes the strongest buffer for its wire.
   foreach pin $slow {
+    set iterm [sta::sta_to_db_pin $pin]
+    set drivers [lmap other [[$iterm getNet] getITerms] {if {![$other isOutputSignal]} continue; set other}]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set driver [[lindex $drivers 0] getInst]
+    set master [[$driver getMaster] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
+    set stronger ""
+    if {[string match BUF* $master]} {
+      set stronger [expr {$distance > 40.0 ? "BUFx12f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+    } elseif {[regexp {^INVx([0-9]+)_} $master match size] && $size < 4} {
+      set stronger INVx4_ASAP7_75t_R
+    }
+    if {$stronger != "" && $stronger != $master} {
+      replace_cell [get_cells [$driver getName]] $stronger
+      puts [format "%s: %s drives %s from %.0f um, %s to %s" $design [$driver getName] [get_full_name $pin] \
+        $distance $master $stronger]
+    }
+  }
+  estimate_parasitics -global_routing
+  set still_slow [lmap pin $slow {if {[get_property $pin slew_max] <= $limit} continue; set pin}]
+
+  # Buffer the inputs that are still slow
+  # Each buffer goes 2 um outside the bank's nearest edge, level with the pin,
+  # and is kept from setup repair, which removed such buffers on the banks'
+  # scan_in[7] paths.
+  set step [expr {2 * $dbu}]
+  foreach pin $still_slow {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     set box [[$iterm getInst] getBBox]
@@ -50,7 +80,13 @@ proc buffer_bank_inputs {master limit name} {
     }
     insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_buffer -net_name ${name}_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set_dont_touch [get_cells [[$other getInst] getName]]
+      }
+    }
   }
-  puts [format "%s: %d of %d %s inputs over %.0f ps, each given a buffer beside its pin" $design [llength $slow] $count $master $limit]
-  return [llength $slow]
+  puts [format "%s: %d of %d %s inputs over %.0f ps, %d of them given a buffer beside the pin" $design [llength $slow] $count \
+    $master $limit [llength $still_slow]]
+  return [llength $still_slow]
 }

@@ -1,23 +1,18 @@
 # Top steps on routed estimates
 
 # Drive slow bank inputs from close by (see bank_inputs.tcl)
-# 137 of 436 bank inputs were over 60 ps at SS on routed estimates in run
-# r25, 9 of them over 200 ps.
+# Extraction reads these inputs up to 10% slower than routed estimates, so
+# the limit here is 50 ps for the 60 ps of the banks' views.
 source $root/flow/qcache/bank_inputs.tcl
 estimate_parasitics -global_routing
-buffer_bank_inputs qbank 60 grt_bank_input
 global_route -start_incremental
+buffer_bank_inputs qbank 50 grt_bank_input
 detailed_placement
 global_route -end_incremental
 
 # Split the clock nets again on routed estimates
-# Placement estimates miss the detours of global route: in run r25 three
-# leaf nets of the address space's per-core gates ran around the sensor
-# from (143, 144) down to y = 92 and back up, about 150 um for pins 15 to
-# 40 um apart, which extraction read at 212 to 220 ps at TT while the
-# placement estimate had them under 50 ps. Routed estimates read 262 to
-# 279 ps on the same pins. The child session reads a copy of the database
-# with its global route.
+# Placement estimates miss the detours of global route around the sensor.
+# The child session reads a copy of the database with its global route.
 source $root/flow/common/clock_split.tcl
 set copy $build/5_1_grt_clock_split.odb
 write_db $copy
@@ -31,12 +26,8 @@ global_route -end_incremental
 
 # Balance the register tree's branches again on routed estimates
 # See branches.tcl. Placement estimates misjudge the gated branches whose
-# registers lie apart: a gate that the tree stage delayed in run r20 had
-# the latest registers of all at global route, 45 ps later than without
-# the delay (run r18). Routed estimates track extraction: when run r17
-# routed the database of run r15, every register arrived 37 to 71 ps
-# earlier in the final stage's extraction than at global route, and 15 of
-# the 20 latest registers were the same.
+# registers lie apart, and routed estimates order the registers as
+# extraction does.
 source $root/flow/qcache/branches.tcl
 estimate_parasitics -global_routing
 set delayed [balance_branches 90.0 3 grt_branch_delay {global_route -start_incremental} {
@@ -45,3 +36,17 @@ set delayed [balance_branches 90.0 3 grt_branch_delay {global_route -start_incre
   estimate_parasitics -global_routing
 }]
 puts "$design: $delayed branch delay buffers on routed estimates"
+
+# Bring the banks to the registers' mean on routed estimates
+# Routed estimates move the top's registers against the banks' trunk, so
+# the tree stage's balance no longer holds here.
+source $root/flow/qcache/bank_clock.tcl
+set bank_pins [bank_clock_pins]
+set insertion [bank_insertion $bank_views/qbank_ss.lib]
+estimate_parasitics -global_routing
+report_bank_balance $bank_pins $insertion "on routed estimates"
+make_up_banks $bank_pins $insertion grt_bank_delay {global_route -start_incremental} {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}

@@ -53,31 +53,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance the banks against the register tree
-# A bank's flops should see the clock at the mean arrival of the top's
-# flops, so its pin is due the bank's insertion delay, taken from its view,
-# ahead of that. Where the trunk cannot be that early, delay buffers at the
-# register tree's root hold the top's flops back instead. Where a pin is
-# early, delay buffers at the pin make it up.
-proc bank_insertion {lib} {
-  set channel [open $lib]
-  set text [read $channel]
-  close $channel
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value
-  return $value
-}
-proc pin_arrival {name} {
-  sta::worst_slack_cmd max
-  set vertex [lindex [[get_pins $name] vertices] 0]
-  set arrivals [::clock_arrival::at_vertex $vertex rise 1]
-  return [sta::time_sta_ui [dict get $arrivals core_clk SS]]
-}
-proc bank_lateness {bank_pins insertion} {
-  set total 0.0
-  foreach iterm $bank_pins {
-    set total [expr {$total + [pin_arrival [[$iterm getInst] getName]/clk]}]
-  }
-  return [expr {$total / [llength $bank_pins] + $insertion - [mean_clock_arrival core_clk SS]}]
-}
+# Branch balancing below lifts the early registers into a window under the
+# latest one, and the banks belong in the middle of that window. Delay
+# buffers at the register tree's root hold the top's registers back until
+# the latest is half a window after the banks' registers, and delay buffers
+# at early bank pins then bring the banks to the registers' mean.
+source $root/flow/qcache/bank_clock.tcl
 set insertion [bank_insertion $bank_views/qbank_ss.lib]
 
 # Refuse a fast view that carries the slow insertion
@@ -90,45 +71,31 @@ if {$fast_insertion >= $insertion} {
     $design $fast_insertion $insertion]
 }
 puts [format "%s: bank insertion %.1f ps at SS and %.1f ps at FF" $design $insertion $fast_insertion]
-set lateness [bank_lateness $bank_pins $insertion]
-puts [format "%s: bank insertion %.1f ps, banks %.1f ps after the register tree" $design $insertion $lateness]
+report_bank_balance $bank_pins $insertion "after the trunk"
 
 # Hold the register tree back
+set window 80.0
 set register_roots [lmap iterm [$clock_net getITerms] {
   if {[[$iterm getInst] getName] == "bank_clock_root"} continue
   string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }]
 lassign [[$block findInst bank_clock_root] getLocation] root_x root_y
 set count 0
-while {$lateness > 15.0 && $count < 30} {
+proc root_lateness {bank_pins insertion window} {
+  lassign [register_spread] - - latest
+  return [expr {[bank_sink $bank_pins $insertion] - ($latest - $window / 2)}]
+}
+while {[root_lateness $bank_pins $insertion $window] > 15.0 && $count < 30} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $register_roots] \
     -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu) - 2.0}]] \
     -buffer_name register_clock_delay_$count
   estimate_parasitics -placement
-  set lateness [bank_lateness $bank_pins $insertion]
   incr count
 }
-puts [format "%s: %d delay buffers at the register root, banks %.1f ps after the register tree" $design $count $lateness]
+report_bank_balance $bank_pins $insertion "after $count delay buffers at the register root"
 
 # Make up early bank pins
-proc make_up_banks {bank_pins insertion prefix} {
-  global design
-  set bank_target [expr {[mean_clock_arrival core_clk SS] - $insertion}]
-  foreach iterm $bank_pins {
-    set name [[$iterm getInst] getName]/clk
-    set count 0
-    while {$bank_target - [pin_arrival $name] > 15.0 && $count < 20} {
-      lassign [pin_center $iterm] x y
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name] \
-        -location [list $x $y] -buffer_name [[$iterm getInst] getName]_${prefix}_$count
-      estimate_parasitics -placement
-      incr count
-    }
-    puts [format "%s: %s arrives at %.1f ps against %.1f ps after %d delay buffers" $design $name \
-      [pin_arrival $name] $bank_target $count]
-  }
-}
-make_up_banks $bank_pins $insertion clock_delay
+make_up_banks $bank_pins $insertion clock_delay {} {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 
@@ -148,15 +115,14 @@ estimate_parasitics -placement
 puts "$design: repair_design done after [expr {[clock seconds] - $start}] s"
 
 # Balance the branches of the register tree
-# See branches.tcl. The window is 80 ps on placement estimates: 60 ps put in
-# 106 delay buffers and cost 36 ps of setup at global route (run r19), 80 ps
-# put in 11 (run r18).
+# See branches.tcl. A window of 60 ps cost setup at global route, so it is
+# 80 ps on placement estimates.
 source $root/flow/qcache/branches.tcl
-set delayed [balance_branches 80.0 4 branch_clock_delay {} {estimate_parasitics -placement}]
+set delayed [balance_branches $window 4 branch_clock_delay {} {estimate_parasitics -placement}]
 puts "$design: $delayed branch delay buffers"
 detailed_placement
 estimate_parasitics -placement
-make_up_banks $bank_pins $insertion branch_delay
+make_up_banks $bank_pins $insertion branch_delay {} {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 puts "$design: branches balanced after [expr {[clock seconds] - $start}] s"
