@@ -6,9 +6,8 @@ QCACHE_BANK_VIEWS := $(QBANK_VIEWS)/qbank.lef $(QBANK_VIEWS)/qbank_ss.lib $(QBAN
 # Detailed routing of the top reached 25 GB at ten threads (run r11), which
 # leaves room for the partition's route at four beside it.
 OPENROAD_TOP := openroad -threads 10 -exit -no_init
-# The top's detailed route runs after the partition's views are written, so
-# nothing of the partition runs beside it: at 14 threads it took 3 h 7 min and
-# peaked at 28.0 GB (run r27). Its result is the same only at the same count.
+# The top's detailed route runs with nothing of the partition beside it, at
+# 14 threads (run r27). Its result repeats only at the same thread count.
 OPENROAD_TOP_ROUTE := openroad -threads 14 -exit -no_init
 
 .PHONY: scan-qcache cts-qcache grt-qcache route-qcache eco-qcache final-qcache signoff-qcache flat-timing-qcache

@@ -216,3 +216,26 @@ two checks only because the rows had nothing left under them, and was
 stopped.
 
 .. image:: qcache_routed_e12.png
+
+Notes kept with the flow scripts until release 1.0.1
+----------------------------------------------------
+
+- In the step of ``flow/common/eco.tcl`` that drives the slow partition
+  inputs harder, a new buffer on the banks' ``scan_in[7]`` nets left the
+  views reading setup -44 ps at SS, whether it stood beside the pin (e07) or
+  halfway along (e08).
+- In the same step, with each driver at the strongest cell of its kind, the
+  wire's own resistance kept three of the pins over the limit, which the
+  stage's summary reported.
+- In the step of ``flow/common/eco.tcl`` that delays the data pins of
+  registers on split clock nets, a delay cell before every endpoint (e08)
+  placed 292 delay cells, and the wider reroute around them took three
+  output-port nets over 320 ps of slew.
+- In the flat judgement of ``flow/common/eco.tcl``, the views read hold into
+  the top's response registers 11.7 ps better than flat timing (-2.7 ps at
+  SS) on e12's layout.
+- Until run e10 the functional mode was timed in the ECO's own session,
+  which kept its estimates on the nets that it changed. That session read
+  +19.2 ps of setup at SS on a route where the child session of
+  ``flow/common/eco_shift.tcl`` read -13.6 ps (a port net rerouted around
+  the cells that the ECO resized).

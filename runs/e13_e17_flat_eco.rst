@@ -181,3 +181,19 @@ passes, and the ECO stage ran both rounds end to end by make with its
 judgement matching sign-off's.
 
 .. image:: qcache_routed_e17.png
+
+Notes kept with the flow scripts until release 1.0.1
+----------------------------------------------------
+
+- Run one after the other, the eight judgement sessions before a round's
+  repair in ``flow/common/eco.tcl`` took about 12 minutes (run e15). Side by
+  side they took about 4.
+- In the step of ``flow/common/eco.tcl`` that mends flat timing's list, the
+  buffer beside the pin in e14 left the driver the whole wire, with 119 ps
+  for the buffer and the 125 um of M3 before it. ``u_bank1``'s
+  ``scan_in[7]`` still missed flat setup by 23.7 ps, against 33.9 ps before.
+- In e14, ``u_bank0/scan_in[4]`` read -12.7 ps at SS behind 39 ps of slew,
+  and its net already had global route's buffer beside the pin. A further
+  buffer there would only have added its own delay, so the stage's
+  ``strengthen_drivers`` took the drivers of such pins to stronger cells
+  instead.

@@ -215,3 +215,11 @@ banks' power is under its share. What the ECO should mend stays open:
   view, passes the same path. The port net needs a buffer near the bank's
   pin, which slew repair does not give it because 151 ps is inside the
   limit.
+
+Notes kept with the flow scripts until release 1.0.1
+----------------------------------------------------
+
+- Until run r27, ``flow/common/eco.tcl`` judged hold with scan enable free
+  on the functional constraints, which gave the scan inputs the functional
+  budgets. The ECO stage (e04) therefore read -12.9 ps at FF on r25's route,
+  where sign-off (s09) read -4.2 ps.

@@ -335,3 +335,11 @@ than twice the router's iterations. Its global-route stage then buffered
 238 bank inputs over 60 ps (r27: 136), since the spread logic lies farther
 from the banks' pins. The rest of that stage had not finished when this
 record was written, and r29 goes no further.
+
+Notes kept with the flow scripts until release 1.0.1
+----------------------------------------------------
+
+- The global-route stage's setup repair removed the four buffers before the
+  banks' ``scan_in[7]`` (``RSZ-0059``). For that reason the slow-input step
+  of ``flow/common/eco.tcl`` measured the partition inputs again on the
+  extracted wires.

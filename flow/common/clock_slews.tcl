@@ -1,12 +1,4 @@
 # Clock pin slews at the typical corner
-# Sign-off judges the slew at every clock pin at the typical corner. This
-# child session reads one database at that corner, with its extracted
-# parasitics or, before routing, with parasitics estimated from placement or
-# from the global route that the database holds, and lists each clock pin
-# over the limit with its net.
-# Inputs: CLOCK_SLEW_DB, CLOCK_SLEW_SPEF (empty before routing),
-# CLOCK_SLEW_ESTIMATE (placement or global_routing, when there is no SPEF),
-# CLOCK_SLEW_LIMIT (ps), CLOCK_SLEW_OUT.
 set ::env(CORNER) TT
 source [file join [file dirname [info script]] setup.tcl]
 read_db $::env(CLOCK_SLEW_DB)

@@ -1,13 +1,8 @@
-# Clock pins over the sign-off slew limit at TT, and splitting their nets
-# Sign-off allows 60 ps at every clock pin at the typical corner. A child
-# session (clock_slews.tcl) measures them, since a session here holds the
-# slow and fast corners only. On each net with a pin over the limit, the pins
-# over a lower limit move to a buffer of their own at their centre, the size
-# of the net's driver, which leaves room for routing and extraction. A
-# macro's clock pin gets a buffer of its own beside it: two bank clock pins
-# 90 um apart on one net share no centre that helps either.
+# Clock pin slews and clock net splits
 
-# Measure; each line holds the net, the pin (database names) and the slew.
+# Measure the slews at TT in a child session, since this session holds the
+# slow and fast corners only. Each line holds the net, the pin (database
+# names) and the slew.
 # Without a SPEF, parasitics are estimated from placement or global_routing.
 proc clock_slews {db spef out limit {estimate placement}} {
   global root design
@@ -38,6 +33,9 @@ proc slews_over {lines limit} {
 }
 
 # Split each net that has a pin over the limit; returns the number of new buffers
+# The pins over a lower limit move to a buffer of the driver's size at their
+# centre. A macro's clock pin gets a buffer of its own, since two bank clock
+# pins 90 um apart on one net share no centre that helps either.
 proc split_clock_nets {lines limit name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set split_nets [lmap line [slews_over $lines $limit] {lindex [split $line \t] 0}]

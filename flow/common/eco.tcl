@@ -44,7 +44,8 @@ extract_child $input $spef_before
 puts "$design: extracted $input after [expr {[clock seconds] - $start}] s"
 
 # Check that the partitions' views are those the top was built on
-# Only a level with hardened partitions has them: see eco_views.tcl.
+# OpenDB cannot change a master once read, so a changed view calls for a
+# rebuild of the top from its tree stage, which make does.
 source $root/flow/common/eco_views.tcl
 if {[llength $block_libs] > 0} {
   set ::env(ECO_VIEWS_OUT) $build/reports/eco_views.txt
@@ -80,9 +81,9 @@ if {[llength $block_libs] > 0 && [view_digests] != [string trim $delivered_views
 source $root/flow/common/corners.tcl
 
 # Read parasitics for both corners
-# ASAP7 has one set of extraction rules, which serves both corners. They come
-# before the constraints, whose port budgets count from the clock arrivals
-# that the parasitics give (see eco_shift.tcl).
+# One extraction serves both corners, since ASAP7 has one set of rules. The
+# parasitics come before the constraints, whose port budgets count from the
+# clock arrivals that the parasitics give.
 proc read_corners {spef} {
   read_spef -corner SS $spef
   read_spef -corner FF $spef
@@ -101,11 +102,8 @@ set_false_path -from [get_ports scan_en]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*}
 
 # Run child sessions side by side
-# Each job is {SETTINGS COMMAND LOG}: environment variables for the child, its
-# command line, and the file that takes its output. At most four run at once;
-# the procedure returns once every one has ended, with the jobs that ended
-# with an error. Run one after the other, the eight judgement sessions before
-# a round's repair took about 12 minutes (run e15); side by side, about 4.
+# Each job is {SETTINGS COMMAND LOG}. At most four run at once, and the
+# procedure returns the jobs that ended with an error once all have ended.
 proc run_children {jobs {limit 4}} {
   set running {}
   set failed {}
@@ -145,16 +143,9 @@ proc wait_child {child} {
 }
 
 # Measure setup and hold slack at each corner in both modes
-# Each mode is timed on its own constraints in a child session a corner that
-# reads the database and its extracted parasitics alone (eco_shift.tcl): the
-# functional mode with scan enable held off, as sign-off times it. Repair
-# below frees scan enable for hold, so that shift paths are repaired too.
-# Until run r27 hold was judged with scan enable free on the functional
-# constraints, which gave the scan inputs the functional budgets: -12.9 ps
-# at FF on r25 where sign-off read -4.2 ps. Until run e10 the functional
-# mode was timed in this session, which keeps estimates on the nets that it
-# changed, and until run e12 both corners were loaded in one child session,
-# which moved the port budgets' reference register (see eco_shift.tcl).
+# Each mode and corner is timed in a child session on the database and its
+# parasitics alone (eco_shift.tcl), as sign-off times them. Repair below
+# frees scan enable for hold, so that the shift paths are repaired too.
 proc corner_slacks {db spef} {
   global root build design
   set jobs {}
@@ -252,15 +243,10 @@ proc electrical_violators {} {
 source $root/flow/common/ports.tcl
 
 # List the partitions' inputs over the slew that their views assume
-# A partition's timing views hold each input's setup and hold as one number
-# at an ideal slew (see bank_inputs.tcl), so the top's timing does not see
-# how a slow input slows the partition's first cell. Global route gives each
-# slow input a buffer beside its pin, but its setup repair removed the four
-# before the banks' scan_in[7] in run r27 (RSZ-0059), and flat timing then
-# missed setup by 21.6 ps with 229 ps of slew at u_bank2/scan_in[7]. The ECO
-# measures the inputs again on the extracted wires: in run r27 five of 436
-# were over 60 ps at SS, four of them scan_in[7]. Only the top has
-# partitions.
+# The views give each input's setup and hold at an ideal slew, so the top's
+# timing misses how a slow input slows the partition's first cell. Global
+# route buffers such inputs, but its setup repair can remove the buffers (run
+# r27), so the ECO measures them again on the extracted wires.
 set partition_master [expr {$level == "qcache" ? "qbank" : ""}]
 set partition_input_limit 60
 proc slow_partition_inputs {master limit} {
@@ -295,18 +281,10 @@ proc slow_partition_inputs {master limit} {
 }
 
 # Judge the partitions' boundaries by flat timing
-# The partitions' timing views hold one number for each input's setup and
-# hold, taken at an ideal slew, and one clock-to-output arc for both checks,
-# so timing by the views misses what flat timing sees: on run e12's layout
-# sign-off passed u_bank0's scan_in[7] with +52.8 ps of setup at SS where
-# flat timing, counting the budget from the same register, read -45.9 ps
-# (229 ps of slew at the pin; the bank's hold buffer behind it took 369 ps in
-# place of 205 ps), and the views read hold into the top's response
-# registers 11.7 ps better than flat timing (-2.7 ps at SS). On a level with
-# partitions the stage runs the project's flat timing (scripts/flat_timing.tcl)
-# in both modes at both corners on its netlist and extracted wires, counts a
-# negative boundary slack as a miss, and mends each path that it lists under
-# the margins below.
+# The views time each partition input at an ideal slew and give one
+# clock-to-output arc for both checks, so scripts/flat_timing.tcl is run in
+# both modes at both corners. A negative boundary slack is a miss, and each
+# path under the margins below is mended.
 set flat_setup_margin 10
 set flat_hold_margin 8
 proc flat_judgement {label spef} {
@@ -499,17 +477,9 @@ set split [split_clock_nets $clock_slews_before $clock_slew_signoff eco_clock]
 puts "$design: $split clock buffers split slow pins off their nets"
 
 # Drive the slow partition inputs harder
-# Each slow input's driver, a buffer or an inverter, takes the strongest
-# cell of its kind. A new buffer on the net served worse: beside the pin
-# (run e07) it left the driver the whole wire, 113 to 128 um up from the port
-# buffers at the die's lower edge for the banks' scan_in[7], and took 120 to
-# 137 ps with it; halfway along (run e08) the second half still read 116 ps
-# of slew at the pin. Either way the views read setup -44 ps at SS, where the
-# path from port to pin has about 136 ps. On r27's route, timing alone with
-# the four port buffers swapped for BUFx12f gave those paths +43 to +65 ps
-# (+18 to +26 ps before) and the pins 116 to 196 ps of slew (176 to 231 ps).
-# The wire's own resistance keeps three of them over the limit, which the
-# summary reports.
+# Each slow input's driver, a buffer or an inverter, takes the strongest cell
+# of its kind. A new buffer on the net, beside the pin or halfway along,
+# still missed setup (runs e07 and e08).
 # The strongest cell of a buffer's or an inverter's kind, or nothing
 proc stronger_master {master} {
   if {[string match BUF* $master]} {
@@ -572,12 +542,10 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 10 -max_buffer_perce
 source $root/flow/common/hold_mend.tcl
 mend_hold FF $hold_margin eco_hold
 mend_hold SS $hold_margin eco_hold_slow
-# A delay cell before each data pin under 14 ps of hold at FF, with 100 ps
-# of setup slack, of the registers on the clock nets split above. Their
-# clock arrives later once the split net is routed: in run e07 a shift path
-# into such a register came out of the route just under 0 ps at FF. Doing
-# this for every endpoint (run e08) placed 292 delay cells, and the wider
-# reroute around them took three output-port nets over 320 ps of slew.
+# Delay the data pins under 14 ps of hold at FF, with 100 ps of setup slack,
+# of the registers on the split clock nets, whose clock arrives later once
+# the split net is routed (run e07). Done for every endpoint, this took
+# output nets over the slew limit in the reroute (run e08).
 set split_data_pins {}
 foreach net [$block getNets] {
   if {![string match eco_clock_net* [$net getName]]} {
@@ -604,19 +572,14 @@ foreach pin $split_data_pins {
 puts "$design: [llength $split_data_pins] delay cells before the data pins of registers on split clock nets"
 
 # Mend the boundary paths that flat timing lists under its margins
-# These come after setup repair, which would take the input buffers out
-# again (run r27: global route's setup repair removed those before the banks'
-# scan_in[7]), since the views count their delay and not the slew that they
-# save the partition.
+# This comes after setup repair, which would take the input buffers out again
+# (run r27), since the views count their delay and not the slew they save.
 # - hold out of a partition: a delay cell before the top's endpoint, if its
-#   setup slack is at least 100 ps;
-# - hold into a partition: a delay cell before the partition's pin, likewise;
+#   setup slack is at least 100 ps
+# - hold into a partition: a delay cell before the partition's pin, likewise
 # - setup into a partition behind a slow slew: a strong repeater halfway
-#   between the net's driver and the pin, which cuts the wire's delay and
-#   the slew that slows the partition's first cell. A buffer beside the pin
-#   left the driver the whole wire (run e14: 119 ps for the buffer and the
-#   125 um of M3 before it, and u_bank1's scan_in[7] still missed flat setup
-#   by 23.7 ps, against 33.9 ps before).
+#   between the net's driver and the pin, since a buffer beside the pin
+#   leaves the driver the whole wire (run e14)
 # Hold endpoints at ports and setup paths out of a partition are reported.
 proc repeat_midway {pin_name cell name} {
   set block [ord::get_db_block]
@@ -642,11 +605,9 @@ proc db_pin_name {name} {
   return "[string map {[ \\[ ] \\] / \\/} $inst]/[string range $name [expr {$slash + 1}] end]"
 }
 # Where the pin's slew is within the views' limit, the path is slow for its
-# wire, not its slew, and a buffer beside the pin would only add its own
-# delay (run e14: u_bank0/scan_in[4], -12.7 ps at SS behind 39 ps of slew,
-# whose net already had global route's buffer beside the pin). There
-# the buffers and inverters that drive the pin, up to the given depth, take
-# the strongest cell of their kind. Returns how many changed.
+# wire, and a buffer beside the pin would only add its own delay (run e14).
+# There the buffers and inverters that drive the pin, up to the given depth,
+# take the strongest cell of their kind. Returns how many changed.
 proc strengthen_drivers {pin_name depth} {
   set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
   set changed 0
@@ -879,11 +840,9 @@ puts "$design: [llength $changed_nets] changed nets, unrouted [unroute $block $c
 global_route -end_incremental
 
 # Route in detail
-# The router can stop on a pin without access point (DRT-1231) on a net
-# that was not changed, where wires of the nets around the pin block every
-# access (runs e02 and r17). The nets of that pin's cell and of the cells
-# within a micron of it are then unrouted, routed globally again, and the
-# route is run once more.
+# The router can stop on a pin without access point (DRT-1231) where the
+# wires around it block every access (runs e02 and r17). The nets of the
+# pin's cell and of the cells within a micron of it are then routed again.
 proc pin_cell {block pin} {
   set slash [string last / $pin]
   set inst_name [string range $pin 0 $slash-1]
@@ -920,9 +879,6 @@ proc neighbour_nets {block inst reach} {
 }
 
 # Route the changed nets in a child session, with the others held
-# See eco_route.tcl. Until run e06 this session routed the whole die: its
-# first pass took 38.7 minutes for 154 changed nets and left 1,931 markers,
-# and its third 13,001 (stopped).
 set placed [file rootname $output]_placed.odb
 set routed [file rootname $output]_routed.odb
 set report $build/reports/eco_drc.rpt
@@ -1004,11 +960,9 @@ close $channel
 puts $summary
 
 # Keep the output only when the router and timing are clean
-# A round whose route is clean but whose timing misses, or leaves boundary
-# paths that it can mend under the flat margins, is followed by one more
-# round on its routed database. Its repairs then read extracted wires on
-# every net, where the first round read its changed nets from global-route
-# estimates.
+# A round with a clean route that still misses, or that leaves boundary paths
+# it can mend, is followed by one more round on its routed database, whose
+# repairs then read extracted wires on every net.
 set missed [concat [missed_checks $after] [flat_misses $flat_after]]
 set under_after [flat_under_margins $flat_after]
 set mendable_after [flat_mendable $flat_after]

@@ -1,21 +1,4 @@
-# Detailed route of an ECO's changed nets, with every routed net held
-# The detailed router sweeps the whole die in each pass even when only a few
-# nets lack wires: in run e06 its first pass took 38.7 minutes for 154
-# changed nets and left 1,931 markers, and its third pass 13,001. Here every
-# net that still has its wires is held: its shapes are copied into special
-# wiring, which the router takes as fixed obstructions of that net, and its
-# own wire is detached, so that the router neither reroutes it nor destroys
-# it when it writes its result. After the route the copies are removed and
-# each wire is attached to its net again, so the held nets leave the stage
-# unchanged. Pin access is computed before the nets are held, in a session of
-# its own: the router keeps the design that it read first, and with held
-# nets its own pin access left access points of the held nets' pins behind
-# that it then wrote back, and crashed.
-#
-# Called by eco.tcl with ECO_ROUTE_IN (placed database, changed nets
-# unrouted), ECO_ROUTE_OUT (routed database) and ECO_ROUTE_DRC (marker
-# report). The patches of a held wire are read in Python (hold_nets.py),
-# since the Tcl interface of OpenDB does not return a patch's rectangle.
+# Detailed route of an ECO's changed nets
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
@@ -26,7 +9,9 @@ set out $::env(ECO_ROUTE_OUT)
 set base [file rootname $out]
 set threads [thread_count]
 
-# Pin access, in a session of its own
+# Compute pin access in a session of its own
+# With the nets held in the same session, the router wrote back stale access
+# points of the held nets' pins and crashed.
 if {[info exists ::env(ECO_ROUTE_ACCESS)]} {
   read_db $in
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -41,6 +26,8 @@ unset ::env(ECO_ROUTE_ACCESS)
 puts "$design: pin access done after [expr {[clock seconds] - $start}] s"
 
 # Hold the routed nets
+# Each routed net's shapes become special wiring and its wire is detached, so
+# that the router routes only the changed nets and destroys no held wire.
 set held_db ${base}_held.odb
 set held_list ${base}_held.txt
 file delete $held_db $held_list
@@ -89,9 +76,8 @@ if {$released != [llength $lines]} {
   exit 1
 }
 
-# Every signal net with two pins or more must have a wire
-# In run e10 three unrouted nets had no guides, and the router left them
-# without a route and without a marker.
+# Check that every signal net with two pins or more has a wire
+# The router leaves a net without guides unrouted and reports no marker.
 set open_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] == "NULL"

@@ -1,9 +1,4 @@
 # Partition views of a routed top
-# A database keeps the abstract of each hardened partition that it was built
-# on, and OpenDB cannot change a master once read. The ECO therefore works
-# on the routed database itself only while the views that the partitions
-# deliver are those the top was built on. When they differ, the top must be
-# rebuilt from its tree stage, which make does when a view changes.
 
 # Describe a partition master: size, pins and obstructions
 proc view_digest {master} {
@@ -39,7 +34,6 @@ proc view_digests {} {
 }
 
 # Write the digests of the delivered views from a session of their own
-# Inputs: ECO_VIEWS_OUT (file).
 if {[info exists ::env(ECO_VIEWS_OUT)]} {
   source [file join [file dirname [info script]] setup.tcl]
   set channel [open $::env(ECO_VIEWS_OUT) w]

@@ -1,11 +1,10 @@
-# Mend the hold endpoints that repair_timing leaves
-# repair_timing -hold can leave a few endpoints short (RSZ-0064): on the top
-# of run r14 a scan input whose port gained a buffer, and at global route a
-# chain link from one address-space flop to the next. Each endpoint under the
-# margin gets a delay cell in front of its pin, for up to three rounds. The
-# delay cells must be usable (unset_dont_use) when this runs.
-# With a setup floor, only endpoints with at least that much setup slack are
-# mended, and every endpoint under the margin is taken, not only the worst 100.
+# Hold mending after repair_timing
+
+# Put a delay cell before each endpoint under the margin, up to three rounds
+# repair_timing -hold can leave a few endpoints short (RSZ-0064). The delay
+# cells must be usable (unset_dont_use) when this runs. With a setup floor,
+# only endpoints with that much setup slack are mended, and every endpoint
+# under the margin is taken, not only the worst 100.
 proc mend_hold {scene margin name {setup_floor ""}} {
   global design
   set count [expr {$setup_floor == "" ? 100 : 100000}]

@@ -1,12 +1,6 @@
-# Hold every routed signal net of a database for an ECO's detailed route
-# Each net that has a wire gets a copy of its shapes as special wiring (its
-# segments, vias and patches), loses its global-route guides, is marked
-# special, and its wire is detached from it. The router then takes the copies
-# as fixed obstructions and neither reroutes nor destroys the wire. Writes the
-# held database (HOLD_OUT) and a list of each held net's name and the id of
-# its detached wire (HOLD_LIST); eco_route.tcl releases them after the route.
-# Python serves here because the Tcl interface of OpenDB does not return a
-# patch's rectangle from the wire decoder.
+# Held nets for an ECO route
+# Python serves because the Tcl interface of OpenDB returns no patch
+# rectangle from the wire decoder.
 import os
 import sys
 import time
@@ -21,6 +15,9 @@ db = odb.read_db(odb.dbDatabase.create(), os.environ["HOLD_IN"])
 block = db.getChip().getBlock()
 held = []
 counts = {"segments": 0, "vias": 0, "patches": 0}
+# Copy each routed net's shapes into special wiring and detach its wire
+# The router then takes the copies as fixed and neither reroutes nor destroys
+# the wire.
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND"):
         continue
@@ -78,6 +75,7 @@ for net in block.getNets():
             sys.exit(1)
         counts["patches"] += found
 
+    # Drop the guides, on which the router stops for a special net (DRT-0218)
     net.clearGuides()
     net.setSpecial()
     wire.detach()

@@ -1,10 +1,8 @@
 # Ports that meet logic without a buffer
-# Sign-off wants a buffer, inverter or delay cell between every port and the
-# logic. Placement buffers the inputs, but scan stitching joins some scan
-# inputs to a flop as well, the partitions drive some scan outputs directly,
-# and a few outputs come from a gate.
 
 # List the ports whose net meets anything but a buffer, inverter or delay cell
+# Sign-off wants one of those between every port and the logic. Scan
+# stitching, the partitions' scan outputs and a few gate outputs skip it.
 proc unbuffered_ports {block} {
   set clock_ports {}
   foreach clock [all_clocks] {

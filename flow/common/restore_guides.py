@@ -1,11 +1,4 @@
-# Give the held nets of an ECO's routed database their global-route guides back
-# hold_nets.py drops a held net's guides, since the detailed router stops on
-# the guides of a special net (DRT-0218), and the routed database keeps
-# none for those nets. A later round's incremental global route then left
-# three nets that it unrouted without guides, and the router without a
-# route for them (run e10). This copies each held net's guides from the
-# database read before the nets were held (GUIDES_FROM) into the routed
-# database (GUIDES_TO), for every routed signal net that has none there.
+# Guides of an ECO route's held nets
 import os
 import sys
 
@@ -16,6 +9,9 @@ target_db = odb.read_db(odb.dbDatabase.create(), os.environ["GUIDES_TO"])
 target = target_db.getChip().getBlock()
 tech = target_db.getTech()
 nets = guides = 0
+# Copy the guides from before the hold onto each routed net without guides
+# A later round's global route gives none to the held nets that it unroutes,
+# and the router then leaves them without a wire.
 for target_net in target.getNets():
     if target_net.isSpecial() or target_net.getSigType() in ("POWER", "GROUND"):
         continue

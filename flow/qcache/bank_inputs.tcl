@@ -1,9 +1,9 @@
 # Bank inputs driven from close by
-# The banks' views give each input's setup and hold at an ideal slew, so the
-# top's timing does not see how a slow input slows the bank's first cell.
-# After global route, each bank input over the limit (SS, routed estimates)
-# gets a stronger driver, and a buffer of its own beside the pin where that
-# is not enough. Returns the number of buffers.
+
+# Drive the slow bank inputs harder, or buffer them beside the pin
+# The banks' views time each input at an ideal slew, so the top's timing
+# misses how a slow input slows the bank's first cell. Returns the number of
+# buffers.
 proc buffer_bank_inputs {master limit name} {
   global design
   set block [ord::get_db_block]

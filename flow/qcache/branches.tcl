@@ -1,17 +1,4 @@
-# Balance the branches of the top's register tree
-#
-# The tree builder balances a clock gate as one sink, whatever the registers
-# behind it. On the routed top of run r14 the core_clk registers spread over
-# 126.9 ps at SS against the 111 ps target, with the earliest behind one gate
-# (u_config's capture gate). A branch is a clock gate's clock pin, or the
-# input of a buffer that drives registers directly. balance_branches puts a
-# delay buffer at the input of each branch whose earliest register is more
-# than a window ahead of the latest register of all, round by round, as long
-# as the branch's own latest register stays 25 ps clear of that latest. The
-# banks are left out: their trunk is balanced on its own. The arrivals are
-# the slow corner's late ones on the parasitics that the caller estimates:
-# its before script runs ahead of each round's edits and its after script
-# behind them.
+# Branch balance of the top's register tree
 
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
@@ -34,6 +21,8 @@ proc sta_pin_of {cells iterm} {
 }
 
 # Late arrivals of core_clk's registers by branch
+# A branch is a clock gate's clock pin, or the input of a buffer that drives
+# registers directly. The banks are left to their own trunk.
 proc register_branches {} {
   set branches [dict create]
   foreach pin [all_registers -clock_pins] {
@@ -77,7 +66,11 @@ proc median {values} {
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-# Returns the number of delay buffers put in
+# Delay each branch whose earliest register is more than a window ahead of
+# the latest, while its own latest stays 25 ps clear of it. The tree builder
+# balances a clock gate as one sink, whatever the registers behind it.
+# The before script runs ahead of each round's edits and the after script
+# behind them. Returns the number of delay buffers put in.
 proc balance_branches {window rounds prefix before after} {
   global design
   set block [ord::get_db_block]

@@ -1,6 +1,5 @@
-# Supply connections of the top, for a database read back from DEF
-# The same rules as the power grid stage, which stores them in the database;
-# DEF does not carry them.
+# Top supply connections for a database read from DEF
+# DEF does not carry the power grid stage's rules, so they are given again.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD_SNS -inst_pattern {u_sensor} -pin_pattern {^VDD_SNS$} -power

@@ -1,6 +1,6 @@
 # Top steps on routed estimates
 
-# Drive slow bank inputs from close by (see bank_inputs.tcl)
+# Drive slow bank inputs from close by
 # Extraction reads these inputs up to 10% slower than routed estimates, so
 # the limit here is 50 ps for the 60 ps of the banks' views.
 source $root/flow/qcache/bank_inputs.tcl
@@ -25,9 +25,8 @@ detailed_placement
 global_route -end_incremental
 
 # Balance the register tree's branches again on routed estimates
-# See branches.tcl. Placement estimates misjudge the gated branches whose
-# registers lie apart, and routed estimates order the registers as
-# extraction does.
+# Placement estimates misjudge the gated branches whose registers lie apart,
+# and routed estimates order the registers as extraction does.
 source $root/flow/qcache/branches.tcl
 estimate_parasitics -global_routing
 set delayed [balance_branches 90.0 3 grt_branch_delay {global_route -start_incremental} {

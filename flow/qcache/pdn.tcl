@@ -11,12 +11,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 
 # Build the core grid
-# Rails and M5/M6 straps feed the spine's cells as in the banks. M7 stitches
-# cross the banks' M6 pins, and the M8/M9 mesh carries the bumps' current, with
-# its supply pins on M9. The via pitches keep V6 and V8 to the deck's spacing.
-# M8 and M9 carry no signal, so their straps take the widest legal form:
-# 1.92 um (the deck allows 2.0) at the 1.08 um spacing of wide metal, a third
-# of each layer for each net.
+# M8 and M9 carry no signal, so their straps take the widest legal form,
+# 1.92 um (the deck allows 2.0) at the 1.08 um spacing of wide metal. The
+# via pitches keep V6 and V8 to the deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins

@@ -1,8 +1,4 @@
 # Top pin placement
-# The mesh ports and the core clock and reset enter from the ring stop on the
-# north edge over the spine. The AHB-Lite slave enters on the west edge in the
-# channel between u_bank0 and u_bank2, and the test ports on the south edge
-# under the spine.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bank_boxes {}
@@ -16,6 +12,9 @@ set spine_x1 [expr {[[dict get $bank_boxes u_bank1] xMin] / double($dbu)}]
 set channel_y0 [expr {[[dict get $bank_boxes u_bank2] yMax] / double($dbu)}]
 set channel_y1 [expr {[[dict get $bank_boxes u_bank0] yMin] / double($dbu)}]
 
+# Put the mesh ports, clock and reset north over the spine, facing the ring
+# stop. The AHB-Lite slave goes west between u_bank0 and u_bank2, and the
+# test ports south under the spine.
 set_io_pin_constraint -region top:$spine_x0-$spine_x1 \
   -pin_names [get_ports {req* rsp* core_clk core_rst_n}]
 set_io_pin_constraint -region left:$channel_y0-$channel_y1 -pin_names [get_ports ahb_*]

@@ -53,11 +53,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Balance the banks against the register tree
-# Branch balancing below lifts the early registers into a window under the
-# latest one, and the banks belong in the middle of that window. Delay
-# buffers at the register tree's root hold the top's registers back until
-# the latest is half a window after the banks' registers, and delay buffers
-# at early bank pins then bring the banks to the registers' mean.
+# The banks belong in the middle of the window into which branch balancing
+# below lifts the early registers.
 source $root/flow/qcache/bank_clock.tcl
 set insertion [bank_insertion $bank_views/qbank_ss.lib]
 
@@ -74,6 +71,8 @@ puts [format "%s: bank insertion %.1f ps at SS and %.1f ps at FF" $design $inser
 report_bank_balance $bank_pins $insertion "after the trunk"
 
 # Hold the register tree back
+# Delay buffers at its root go in until the latest register is half a window
+# after the banks' registers.
 set window 80.0
 set register_roots [lmap iterm [$clock_net getITerms] {
   if {[[$iterm getInst] getName] == "bank_clock_root"} continue
@@ -115,8 +114,8 @@ estimate_parasitics -placement
 puts "$design: repair_design done after [expr {[clock seconds] - $start}] s"
 
 # Balance the branches of the register tree
-# See branches.tcl. A window of 60 ps cost setup at global route, so it is
-# 80 ps on placement estimates.
+# A window of 60 ps cost setup at global route, so 80 ps is used on
+# placement estimates.
 source $root/flow/qcache/branches.tcl
 set delayed [balance_branches $window 4 branch_clock_delay {} {estimate_parasitics -placement}]
 puts "$design: $delayed branch delay buffers"
