@@ -1,13 +1,12 @@
 # Bank inputs driven from close by
 
-# Drive the slow bank inputs harder, or buffer them beside the pin
+# List the bank inputs over a slew limit at SS
 # The banks' views time each input at an ideal slew, so the top's timing
-# misses how a slow input slows the bank's first cell. Returns the number of
-# buffers.
-proc buffer_bank_inputs {master limit name} {
+# misses how a slow input slows the bank's first cell. The clock pin is the
+# tree's and is left out.
+proc slow_bank_inputs {master limit} {
   global design
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set slow {}
   set count 0
   foreach inst [$block getInsts] {
@@ -15,7 +14,6 @@ proc buffer_bank_inputs {master limit name} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      # The clock pin is the tree's
       if {![$iterm isInputSignal] || [$iterm getNet] == "NULL" || [[$iterm getNet] getSigType] == "CLOCK"
           || [[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getMTerm] getName] == "clk"} {
         continue
@@ -31,11 +29,19 @@ proc buffer_bank_inputs {master limit name} {
     puts "$design: no input of $master found"
     exit 1
   }
-  # Drive each slow input harder
-  # An inverter or a buffer beside the pin takes a larger cell of its kind.
-  # A driver far from the pin, such as a scan port's buffer at the die's
-  # lower edge, takes the strongest buffer for its wire.
-  foreach pin $slow {
+  puts [format "%s: %d of %d %s inputs over %.0f ps" $design [llength $slow] $count $master $limit]
+  return $slow
+}
+
+# Drive slow bank inputs harder
+# An inverter or a buffer beside the pin takes a larger cell of its kind. A
+# driver far from the pin, such as a scan port's buffer at the die's lower
+# edge, takes the strongest buffer for its wire.
+proc strengthen_bank_inputs {pins} {
+  global design
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set changed 0
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set drivers [lmap other [[$iterm getNet] getITerms] {if {![$other isOutputSignal]} continue; set other}]
     if {[llength $drivers] != 1} {
@@ -47,26 +53,30 @@ proc buffer_bank_inputs {master limit name} {
     lassign [$driver getLocation] driver_x driver_y
     set distance [expr {(abs($pin_x - $driver_x) + abs($pin_y - $driver_y)) / double($dbu)}]
     set stronger ""
-    if {[string match BUF* $master]} {
-      set stronger [expr {$distance > 40.0 ? "BUFx12f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+    if {[regexp {^BUFx([0-9]+)} $master match size]} {
+      set want [expr {$distance > 40.0 ? 12 : 6}]
+      if {$size < $want} {
+        set stronger [expr {$want == 12 ? "BUFx12f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]
+      }
     } elseif {[regexp {^INVx([0-9]+)_} $master match size] && $size < 4} {
       set stronger INVx4_ASAP7_75t_R
     }
-    if {$stronger != "" && $stronger != $master} {
+    if {$stronger != ""} {
       replace_cell [get_cells [$driver getName]] $stronger
       puts [format "%s: %s drives %s from %.0f um, %s to %s" $design [$driver getName] [get_full_name $pin] \
         $distance $master $stronger]
+      incr changed
     }
   }
-  estimate_parasitics -global_routing
-  set still_slow [lmap pin $slow {if {[get_property $pin slew_max] <= $limit} continue; set pin}]
+  return $changed
+}
 
-  # Buffer the inputs that are still slow
-  # Each buffer goes 2 um outside the bank's nearest edge, level with the pin,
-  # and is kept from setup repair, which removed such buffers on the banks'
-  # scan_in[7] paths.
+# Buffer slow bank inputs beside the pin
+# Each buffer goes 2 um outside the bank's nearest edge, level with the pin.
+proc buffer_bank_inputs {pins name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set step [expr {2 * $dbu}]
-  foreach pin $still_slow {
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] found x y
     set box [[$iterm getInst] getBBox]
@@ -80,13 +90,20 @@ proc buffer_bank_inputs {master limit name} {
     }
     insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_buffer -net_name ${name}_net \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set_dont_touch [get_cells [[$other getInst] getName]]
-      }
+  }
+  return [llength $pins]
+}
+
+# Keep the buffers from setup repair
+# Setup repair removed such buffers on the banks' scan_in[7] paths, whose
+# views count the buffer's delay and not the slew that it saves the bank.
+proc keep_bank_input_buffers {name} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${name}_buffer* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
     }
   }
-  puts [format "%s: %d of %d %s inputs over %.0f ps, %d of them given a buffer beside the pin" $design [llength $slow] $count \
-    $master $limit [llength $still_slow]]
-  return [llength $still_slow]
+  return $kept
 }

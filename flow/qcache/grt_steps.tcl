@@ -1,14 +1,31 @@
 # Top steps on routed estimates
 
-# Drive slow bank inputs from close by
+# Drive slow bank inputs from close by (see bank_inputs.tcl)
 # Extraction reads these inputs up to 10% slower than routed estimates, so
-# the limit here is 50 ps for the 60 ps of the banks' views.
+# the limit here is 50 ps for the 60 ps of the banks' views. The drivers
+# are changed in one pass and the buffers put in the next, on estimates of
+# the new drivers.
 source $root/flow/qcache/bank_inputs.tcl
 estimate_parasitics -global_routing
+set slow [slow_bank_inputs qbank 50]
 global_route -start_incremental
-buffer_bank_inputs qbank 50 grt_bank_input
+set stronger [strengthen_bank_inputs $slow]
 detailed_placement
 global_route -end_incremental
+
+# Estimate from placement, then from the route
+# Cells swapped inside the incremental route leave the estimator's state
+# stale, and the next buffer insertion stops with EST-0104. A placement
+# estimate ahead of the routed one clears it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+set slow [slow_bank_inputs qbank 50]
+set buffered [buffer_bank_inputs $slow grt_bank_input]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+puts "$design: $stronger bank input drivers made stronger, $buffered bank inputs buffered beside the pin"
+puts "$design: [keep_bank_input_buffers grt_bank_input] bank input buffers kept from repair"
 
 # Split the clock nets again on routed estimates
 # Placement estimates miss the detours of global route around the sensor.
@@ -44,7 +61,8 @@ set bank_pins [bank_clock_pins]
 set insertion [bank_insertion $bank_views/qbank_ss.lib]
 estimate_parasitics -global_routing
 report_bank_balance $bank_pins $insertion "on routed estimates"
-make_up_banks $bank_pins $insertion grt_bank_delay {global_route -start_incremental} {
+make_up_banks $bank_pins $insertion grt_bank_delay {} {
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

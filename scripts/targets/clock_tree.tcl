@@ -145,6 +145,20 @@ if {$unclocked} {
 }
 check clocks [expr {[dict size $sinks] > 0}] "[dict size $sinks] clocks reach sinks: [dict keys $sinks]"
 
+# Report the arrivals along the banks' trunk and the register tree's root
+# These are the parts of the top's latency that its tree stage sets.
+if {$level == "qcache"} {
+  set stops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(bank_clock_(root|trunk|west|east)|register_clock_delay_[0-9]+)$} [$inst getName]]} {
+      lappend stops [$inst getName]
+    }
+  }
+  foreach name [lsort -dictionary $stops] {
+    puts [format "INFO trunk %s input %.1f ps" $name [get_property [get_pins $name/A] arrival_max_rise]]
+  }
+}
+
 # Measure each clock
 # Limits are 10% of the core_clk period for skew, and 30% in the partition
 # and 50% at the top for insertion.
@@ -153,12 +167,18 @@ set insertion_limit [expr {$level == "qbank" ? 333.0 : 556.0}]
 dict for {clock members} $sinks {
   set kinds [dict create]
   set latest [dict create]
+  set earliest [dict create]
+  set sums [dict create]
   foreach member $members {
-    lassign $member - kind - late
+    lassign $member - kind early late
     dict incr kinds $kind
     if {![dict exists $latest $kind] || $late > [dict get $latest $kind]} {
       dict set latest $kind $late
     }
+    if {![dict exists $earliest $kind] || $early < [dict get $earliest $kind]} {
+      dict set earliest $kind $early
+    }
+    dict set sums $kind [expr {([dict exists $sums $kind] ? [dict get $sums $kind] : 0.0) + $late}]
   }
   lassign [lindex [lsort -real -index 2 $members] 0] first_pin - first_time
   lassign [lindex [lsort -real -index 3 $members] end] last_pin - - last_time
@@ -166,6 +186,10 @@ dict for {clock members} $sinks {
   puts [format "INFO %s earliest %.1f ps at %s, latest %.1f ps at %s" $clock $first_time $first_pin $last_time $last_pin]
   dict for {kind late} $latest {
     puts [format "INFO %s %s latest %.1f ps" $clock $kind $late]
+  }
+  dict for {kind late} $latest {
+    puts [format "INFO %s %s earliest %.1f ps, mean %.1f ps, latest %.1f ps" $clock $kind [dict get $earliest $kind] \
+      [expr {[dict get $sums $kind] / [dict get $kinds $kind]}] $late]
   }
   if {![get_property [get_clocks $clock] is_propagated]} {
     check "propagated $clock" 0 "$clock is ideal"
