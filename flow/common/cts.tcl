@@ -175,7 +175,9 @@ puts "$design: hold buffers by load: $hold_loads"
 
 # Legalize
 detailed_placement
-optimize_mirroring
+if {![info exists mirroring] || $mirroring} {
+  optimize_mirroring
+}
 check_placement
 global_connect
 estimate_parasitics -placement

@@ -78,8 +78,12 @@ global_connect
 puts "$design: repair done after [expr {[clock seconds] - $start}] s"
 
 # Legalize
+# optimize_mirroring takes its candidates in the order of net handles, so a
+# level whose placement it did not repeat leaves it out (mirroring 0).
 detailed_placement
-optimize_mirroring
+if {![info exists mirroring] || $mirroring} {
+  optimize_mirroring
+}
 puts "$design: detailed placement done after [expr {[clock seconds] - $start}] s"
 
 # Report timing at the slow corner

@@ -37,6 +37,10 @@ set table_channel 8.0
 # under 70% after the tree.
 set place_density 0.50
 set top_routing_layer M7
+# Mirroring after legalization turned two cells differently in two builds
+# from the same input (runs c02 and c03), so the top's placement and tree
+# stages go without it.
+set mirroring 0
 
 # Scan
 # Chains 0 to 14 hold the core_clk flops and chain 15 the ahb_clk flops. The
