@@ -93,17 +93,3 @@ proc buffer_bank_inputs {pins name} {
   }
   return [llength $pins]
 }
-
-# Keep the buffers from setup repair
-# Setup repair removed such buffers on the banks' scan_in[7] paths, whose
-# views count the buffer's delay and not the slew that it saves the bank.
-proc keep_bank_input_buffers {name} {
-  set kept 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ${name}_buffer* [$inst getName]]} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-  return $kept
-}

@@ -25,7 +25,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 puts "$design: $stronger bank input drivers made stronger, $buffered bank inputs buffered beside the pin"
-puts "$design: [keep_bank_input_buffers grt_bank_input] bank input buffers kept from repair"
 
 # Split the clock nets again on routed estimates
 # Placement estimates miss the detours of global route around the sensor.
