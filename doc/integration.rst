@@ -739,13 +739,14 @@ Other limits that you should know:
 
 * Sign-off's DRC of the top ran on a sample of the die's windows (165 of
   825, sign-off run s17). LVS and the routing check passed.
-* A clean build does not repeat another exactly. The partition's tree stage
-  orders the SRAMs by their handles' addresses, which change from run to
-  run, so their clock buffers take other names and the layout after them
-  differs: release 1.0 (run c01) differs from the main build, signed off in
-  runs s12 and s15, from the partition's tree stage on. Each clean build is
-  therefore a layout of its own, signed off on its own; the hand-off set is
-  c01's.
+* A clean build of release 1.0 does not repeat another exactly. Its
+  partition's tree stage orders the SRAMs by their handles' addresses, which
+  change from run to run, so their clock buffers take other names and the
+  layout after them differs: release 1.0 (run c01) differs from the main
+  build, signed off in runs s12 and s15, from the partition's tree stage on.
+  The hand-off set is c01's. The flow of release 1.0.1 orders them by name,
+  and three of its clean builds of the partition gave the same stage
+  outputs (runs x01, c02 and c03).
 * Five bank inputs reach their pins with more than 60 ps of slew at SS, the
   slew at which the partition's views are taken: ``scan_in[7]`` of
   ``u_bank0`` to ``u_bank3`` at 70.1, 83.7, 80.2 and 66.3 ps, and

@@ -60,10 +60,10 @@ own checks judge; `signoff/pending` is empty. Open, as limits that stand
 on the fakeram typical-only models; the top's DRC covers a sample of 165 of
 its 825 windows; five bank inputs reach their pins with 62 to 84 ps of slew,
 over the 60 ps at which the partition's views are taken, and pass flat
-timing; the partition's tree stage orders the SRAMs by their handles'
-addresses, so two clean builds differ from that stage on, and each is a
-layout of its own (c01 is the one released); the top's tree, route, final
-and scan-stitching scripts still repeat parts of `flow/common/`.
+timing; in release 1.0's flow the partition's tree stage orders the SRAMs
+by their handles' addresses, so two clean builds differ from that stage on,
+and each is a layout of its own (c01 is the one released). The flow on
+`main` repeats (next section).
 
 To rebuild the release, clone the repository at d1f857d (or later), make
 `build/` a link to an empty folder outside the checkout, and run `make
@@ -74,6 +74,36 @@ manifest to `build/handoff/` (GDS, netlists and the flat netlist, LEF,
 Liberty, SDC and SPEF of both levels, partition budgets, sensor views, flat
 timing and supply evidence); the integration notes in
 `doc/integration.rst` say what each file is.
+
+## Since release 1.0
+
+Release 1.0.1 is being built from the flow on `main`, which changes the
+following (runs x01, c02 and c03, `runs/c02_c03_repeat_builds.rst`). The
+release's figures above are still release 1.0's.
+
+- Every stage repeats. The partition's tree stage hangs its SRAMs in name
+  order, and the top leaves out `optimize_mirroring`, which turned two
+  cells differently in two builds. Three clean builds of the partition gave
+  the same SHA-256 for each of its 22 stage outputs (the SPEF's date and the
+  GDS's record dates aside), and two of the top gave the same outputs
+  through the tree stage (`scripts/compare_builds.py`).
+- The top's own steps at global route end with a full global route, since
+  an incremental route after the branch delay buffers ended with overflow
+  in both clean builds where a full route had none.
+- The top's scan, tree, route and final scripts are folded into
+  `flow/common`, with the levels' differences as settings in their
+  `config.tcl` and short level scripts. The folded stages rebuilt release
+  1.0's scan and final stages of both levels byte for byte.
+- The top's register tree is held back only until its latest register is
+  half a branch window after the banks' registers (two delay buffers at its
+  root, where release 1.0 had five), and global route brings the banks to
+  the registers' mean again, so that the top meets its clock targets with
+  margin in every build. A clean build on another machine had missed them
+  at SS with 128.5 ps of skew and 575.3 ps of insertion.
+- Bank inputs over 50 ps at global route get a stronger driver first and a
+  buffer beside the pin where that is not enough.
+- The top's ECO stage runs its second round when the first leaves boundary
+  paths that it can mend under its 10 ps setup and 8 ps hold margins.
 
 ## How the design got here
 
