@@ -827,6 +827,50 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - DRC (165 of 825 windows), LVS and routing passed
      - SIGNOFF PASS, 29 passed; renewed the top's rows of
        ``runs/signoff.csv`` from the release layout; 84 minutes
+   * - x01
+     - 86e0aa6
+     - ``qbank``
+     - clean build to the views, unfolded flow with the SRAMs in name order
+     - +45.7 (extracted)
+     - 0
+     - +6.6 at FF
+     - none
+     - no routing marker
+     - 22 stage outputs, the reference for c02 and c03; 1 h 41 min
+   * - c02
+     - c943a59, then 4574782
+     - both
+     - clean build, folded flow: the partition to its views, the top to
+       global route (stopped there twice, see the record)
+     - +45.7 (``qbank`` extracted)
+     - 0
+     - +6.6 at FF (``qbank``)
+     - none
+     - no routing marker (``qbank``)
+     - partition's 22 outputs the same as x01's; release 1.0.1's build
+   * - c03
+     - c943a59, then 4574782
+     - both
+     - clean build beside c02, the partition to its views and the top to
+       global route
+     - +45.7 (``qbank`` extracted)
+     - 0
+     - +6.6 at FF (``qbank``)
+     - none
+     - no routing marker (``qbank``)
+     - partition's 22 outputs the same as x01's and c02's
+   * - b01
+     - c943a59 to f57afd3
+     - ``qcache``
+     - tree stage and global route by hand on c01's placement and views;
+       global route stopped three times (EST-0104, RSZ-3006)
+     - +53.1 after the tree
+     - 0
+     - +2.9 at FF after the tree
+     - none at the stops
+     - not run
+     - two root delay buffers where c01 had five; registers 450.8 to
+       534.1 ps on routed estimates, c01 510.8 to 606.1 ps
 
 Records
 -------
@@ -855,6 +899,8 @@ Records
    e13_e17_flat_eco
    c01_clean_build
    release_1.0
+   c02_c03_repeat_builds
+   b01_top_clock_balance
    rtl_freeze
    bench_and_mutants
    target_scripts
