@@ -27,13 +27,13 @@ build/qcache/5_scan.odb build/qcache/reports/scan_chains.txt &: build/qcache/sta
 
 # Clock trees and repair
 build/qcache/stamps/cts.md5: build/qcache/5_scan.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \
-	flow/common/cts.tcl flow/qcache/tree_macros.tcl flow/qcache/tree_balance.tcl flow/qcache/branches.tcl FORCE
+	flow/common/cts.tcl flow/qcache/tree_macros.tcl flow/qcache/tree_balance.tcl flow/qcache/bank_clock.tcl flow/qcache/branches.tcl FORCE
 	$(stamp)
 build/qcache/5_cts.odb: build/qcache/stamps/cts.md5
 	$(call run_stage,qcache,5_cts,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/common/cts.tcl)
 
 # Global route and repair
-build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/common/route.tcl flow/qcache/grt_steps.tcl flow/qcache/branches.tcl \
+build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/common/route.tcl flow/qcache/grt_steps.tcl flow/qcache/bank_clock.tcl \
 	flow/qcache/bank_inputs.tcl flow/common/ports.tcl flow/common/hold_mend.tcl flow/common/clock_split.tcl flow/common/clock_slews.tcl FORCE
 	$(stamp)
 build/qcache/5_1_grt.odb: build/qcache/stamps/grt.md5

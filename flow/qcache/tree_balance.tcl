@@ -72,8 +72,11 @@ report_bank_balance $bank_pins $insertion "after the trunk"
 
 # Hold the register tree back
 # Delay buffers at its root go in until the latest register is half a window
-# after the banks' registers.
-set window 80.0
+# after the banks' registers. The branch window is 60 ps, because global
+# route adds about 30 ps to the registers' spread and balances no branch
+# itself (its delay buffers in the address-space gates left an incremental
+# route with overflow in runs c02 and c03).
+set window 60.0
 set register_roots [lmap iterm [$clock_net getITerms] {
   if {[[$iterm getInst] getName] == "bank_clock_root"} continue
   string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
@@ -114,8 +117,6 @@ estimate_parasitics -placement
 puts "$design: repair_design done after [expr {[clock seconds] - $start}] s"
 
 # Balance the branches of the register tree
-# A window of 60 ps cost setup at global route, so 80 ps is used on
-# placement estimates.
 source $root/flow/qcache/branches.tcl
 set delayed [balance_branches $window 4 branch_clock_delay {} {estimate_parasitics -placement}]
 puts "$design: $delayed branch delay buffers"
