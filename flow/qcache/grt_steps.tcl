@@ -20,10 +20,18 @@ global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 set slow [slow_bank_inputs qbank 50]
-set buffered [buffer_bank_inputs $slow grt_bank_input]
+
+# Buffer the inputs that are still slow
+# With parasitics from the route, each insertion reroutes its changed nets
+# at once, and in run c02 that stopped the router on an address-space clock
+# net (GRT-0183). The insertions go in on placement estimates, inside one
+# incremental route.
+estimate_parasitics -placement
 global_route -start_incremental
+set buffered [buffer_bank_inputs $slow grt_bank_input]
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
 puts "$design: $stronger bank input drivers made stronger, $buffered bank inputs buffered beside the pin"
 
 # Split the clock nets again on routed estimates
