@@ -162,3 +162,56 @@ The partition after the order fix reads setup +45.7 ps at SS and hold
 +6.6 ps at FF on its extracted route (final stage of each run), no routing
 marker, with its detailed route taking 89 minutes at four threads beside
 the other two.
+
+Two builds of the top
+---------------------
+
+The top was then built in both clones by ``make grt-qcache`` on their
+partitions (the same views), side by side at the pinned thread counts. Each
+commit below came from what the two builds found, and each rerun started at
+the first stage whose inputs changed.
+
+.. list-table:: The top's runs in clones c02 and c03
+   :header-rows: 1
+
+   * - Commit
+     - Stage reached
+     - Comparison
+     - Finding
+   * - f88285e
+     - tree (stopped there)
+     - synthesis to power grid and ``5_scan.odb``, ``5_cts.odb`` the same;
+       ``4_place.odb`` and ``4_place.def`` differ
+     - two cells turned S in one build and FS in the other:
+       ``optimize_mirroring`` takes its candidates in the order of net
+       handles; the scan stage's legalization turned both back, so the
+       scan stage's output was the same
+   * - 9c494b8, f57afd3
+     - global route, stopped by ``GRT-0116`` in both
+     - every output to ``5_cts.odb`` the same (placement without
+       mirroring)
+     - 73 branch delay buffers at global route, 52 of them at the
+       address space's per-core gates, and the incremental route after
+       them ended with overflow; a full route of the same database in a
+       scratch session had none
+   * - 4574782
+     - global route
+     - ``5_1_grt.odb`` the same (``dafae36c``)
+     - the full route at the end of the top's steps made new clock
+       detours: 40 clock pins over 60 ps at TT (up to 350.7 ps), hold at FF
+       -41.8 ps on address-space scan hops whose clocks arrived 100 ps
+       apart, setup +10.6 ps
+   * - a46e0b2
+     - global route (stopped by hand)
+     - not compared
+     - with the clock split after the branches, 176 branch delay buffers,
+       and the registers 418.9 to 570.4 ps apart after the full route
+   * - e1d50a8
+     - global route, stopped by ``GRT-0183`` (c02's log; c03 stopped at the
+       same step)
+     - not compared
+     - branch window of 60 ps in the tree stage and no branch balance at
+       global route: after the tree, registers 410.0 to 472.2 ps (mean
+       429.5 ps), banks' registers 446.0 to 447.1 ps, setup +36.6 ps, hold
+       +5.5 ps; the router then stopped on an address-space clock net
+       (heap underflow in 3D maze routing) while a bank input buffer went in

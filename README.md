@@ -78,32 +78,36 @@ timing and supply evidence); the integration notes in
 ## Since release 1.0
 
 Release 1.0.1 is being built from the flow on `main`, which changes the
-following (runs x01, c02 and c03, `runs/c02_c03_repeat_builds.rst`). The
-release's figures above are still release 1.0's.
+following. The release's figures above are still release 1.0's, and the
+hand-off set is still c01's.
 
 - Every stage repeats. The partition's tree stage hangs its SRAMs in name
   order, and the top leaves out `optimize_mirroring`, which turned two
-  cells differently in two builds. Three clean builds of the partition gave
-  the same SHA-256 for each of its 22 stage outputs (the SPEF's date and the
-  GDS's record dates aside), and two of the top gave the same outputs
-  through the tree stage (`scripts/compare_builds.py`).
-- The top's own steps at global route end with a full global route, since
-  an incremental route after the branch delay buffers ended with overflow
-  in both clean builds where a full route had none.
+  cells differently in two builds. Three clean builds of the partition
+  (runs x01, c02 and c03) gave the same SHA-256 for each of its 22 stage
+  outputs, the SPEF's date and the GDS's record dates aside, and two builds
+  of the top gave the same outputs through global route
+  (`scripts/compare_builds.py`, `runs/c02_c03_repeat_builds.rst`).
 - The top's scan, tree, route and final scripts are folded into
   `flow/common`, with the levels' differences as settings in their
   `config.tcl` and short level scripts. The folded stages rebuilt release
-  1.0's scan and final stages of both levels byte for byte.
+  1.0's scan and final stages of both levels byte for byte, and the
+  partition's every stage.
 - The top's register tree is held back only until its latest register is
   half a branch window after the banks' registers (two delay buffers at its
   root, where release 1.0 had five), and global route brings the banks to
-  the registers' mean again, so that the top meets its clock targets with
-  margin in every build. A clean build on another machine had missed them
-  at SS with 128.5 ps of skew and 575.3 ps of insertion.
+  the registers' mean again (`runs/b01_top_clock_balance.rst`). After the
+  tree the registers now span 410 to 472 ps at SS on placement estimates,
+  against 429 to 567 ps in release 1.0.
 - Bank inputs over 50 ps at global route get a stronger driver first and a
   buffer beside the pin where that is not enough.
 - The top's ECO stage runs its second round when the first leaves boundary
   paths that it can mend under its 10 ps setup and 8 ps hold margins.
+
+Open on `main`: global route spreads the top's registers by another 27 to
+75 ps, because some clock nets take detours on routed estimates, so the
+top's skew is not yet shown to meet 111 ps in every build, and release
+1.0.1 has not been built past global route.
 
 ## How the design got here
 
