@@ -215,3 +215,72 @@ the first stage whose inputs changed.
        429.5 ps), banks' registers 446.0 to 447.1 ps, setup +36.6 ps, hold
        +5.5 ps; the router then stopped on an address-space clock net
        (heap underflow in 3D maze routing) while a bank input buffer went in
+   * - 88c126c
+     - global route
+     - every output the same (table below)
+     - the bank input buffers went in on placement estimates inside one
+       incremental route, and the stage ended: setup -48.7 ps (TNS
+       -146.7 ps) at SS and hold +11.7 ps at FF on routed estimates, 981
+       hold buffers, no slew or capacitance violation, 2 clock pins over
+       60 ps at TT (up to 112.6 ps); 174 bank input drivers made stronger
+       and 63 inputs buffered
+
+.. list-table:: SHA-256 of the top's stage outputs, runs c02 and c03 at 88c126c (first 16 digits)
+   :header-rows: 1
+
+   * - Output
+     - SHA-256
+   * - ``1_yosys.v``
+     - 050e47e2fd18dde3
+   * - ``1_synth.v``
+     - d500ecc97785f70b
+   * - ``2_floorplan.odb``
+     - b57917b6d20353b6
+   * - ``3_pdn.odb``
+     - 074dcf82ab9857a7
+   * - ``4_place.odb``
+     - 6e8ff1289d7065de
+   * - ``4_place.def``
+     - 2814f6d026079e34
+   * - ``5_scan.odb``
+     - e1bf724851533c9e
+   * - ``5_cts.odb``
+     - 542f53621c1292f8
+   * - ``5_1_grt.odb``
+     - 834bd75b268fed6d
+
+The clock-tree target script (``scripts/targets/clock_tree.tcl`` with
+``SPEF=global_route``, nominal delays at SS) on that database::
+
+   INFO u_bank0/clk: 257.6 ps, its latest register 230.4 ps later
+   INFO trunk register_clock_delay_14263 input 34.6 ps
+   INFO core_clk earliest 391.7 ps at g_bank[2].u_responses/entries[355]$_DFF_P_/CLK, latest 507.9 ps at u_request_crossbar/g_bank[3].valid$_SDFF_PN0_/CLK
+   INFO core_clk register earliest 391.7 ps, mean 432.9 ps, latest 507.9 ps
+   INFO core_clk qbank earliest 477.0 ps, mean 484.5 ps, latest 488.0 ps
+   INFO core_clk droop_sensor earliest 467.0 ps, mean 477.0 ps, latest 477.0 ps
+   INFO core_clk fakeram7_2048x39 earliest 489.6 ps, mean 499.8 ps, latest 500.0 ps
+   PASS insertion core_clk: 507.9 ps at SS, at most 556
+   FAIL skew core_clk: 116.1 ps at SS over 5446 sinks, at most 111
+
+Insertion now sits 48 ps under its limit on routed estimates, where c01's
+global route read 606.1 ps for its latest register. Skew does not yet meet
+the target at this stage: the top's registers spread from 410.0 to
+472.2 ps after the tree (placement estimates, derated) and from 391.7 to
+507.9 ps at global route (routed estimates, nominal), and the banks'
+registers sit 52 ps above the registers' mean. The spread grows where the
+clock nets of gated branches take detours on routed estimates (55 clock
+pins over 45 ps at TT before the split, up to 251.0 ps). Release 1.0.1
+waits for a fix there; setup at global route (-48.7 ps) is also to be
+judged again with it.
+
+Open
+----
+
+- The top's skew at global route (116.1 ps on routed estimates) is over
+  the target, and no top of this flow has been routed in detail, so the
+  figures on extracted routes that the release needs do not exist yet.
+- The ECO stage's second round for boundary paths under the flat margins
+  (commit 45bfd04) has not run on a top yet.
+- The partition keeps ``optimize_mirroring`` in its placement and tree
+  stages, where three builds repeated; a build that differs there shows in
+  ``compare_builds.py``.

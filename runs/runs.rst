@@ -841,13 +841,15 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - c943a59, then 4574782
      - both
      - clean build, folded flow: the partition to its views, the top to
-       global route (stopped there twice, see the record)
+       global route (stopped four times on the way, see the record)
      - +45.7 (``qbank`` extracted)
      - 0
      - +6.6 at FF (``qbank``)
      - none
      - no routing marker (``qbank``)
-     - partition's 22 outputs the same as x01's; release 1.0.1's build
+     - partition's 22 outputs the same as x01's; the top at 88c126c:
+       setup -48.7, hold +11.7 at FF, 981 hold buffers, skew 116.1 and
+       insertion 507.9 on routed estimates; to be release 1.0.1's build
    * - c03
      - c943a59, then 4574782
      - both
@@ -858,7 +860,8 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - +6.6 at FF (``qbank``)
      - none
      - no routing marker (``qbank``)
-     - partition's 22 outputs the same as x01's and c02's
+     - partition's 22 outputs and the top's 9 through global route the
+       same as c02's
    * - b01
      - c943a59 to f57afd3
      - ``qcache``
