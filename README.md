@@ -105,9 +105,9 @@ hand-off set is still c01's.
   paths that it can mend under its 10 ps setup and 8 ps hold margins.
 
 Open on `main`: global route spreads the top's registers by another 27 to
-75 ps, because some clock nets take detours on routed estimates, so the
-top's skew is not yet shown to meet 111 ps in every build, and release
-1.0.1 has not been built past global route.
+75 ps, because some clock nets take detours on routed estimates. In run
+c02 the top's skew read 116.1 ps at global route (insertion 507.9 ps), over
+the 111 ps target, and release 1.0.1 has not been built past global route.
 
 ## How the design got here
 
