@@ -135,6 +135,7 @@ module bank_pipeline
 
   // pop sequence
   logic hold;
+  logic pop_waits;
   logic load_result;
   logic patch_result;
   logic last_waiter;
@@ -305,14 +306,17 @@ module bank_pipeline
   end
 
   // Pop sequence: reserve a slot, read the head node, then take its next
-  assign reserve_extra = hold && pop_phase == POP_REQUEST && response_room;
+  // Each pop of a configuration is an issue of its own, so it waits out the
+  // stall as the issue stage does.
+  assign pop_waits = !response_room || (result_config && stall_held);
+  assign reserve_extra = hold && pop_phase == POP_REQUEST && !pop_waits;
   assign patch_result = hold && pop_phase == POP_NEXT;
   assign last_waiter = result_state.count == 10'd1;
 
   always_comb begin
     if (!hold) begin
       pop_phase_next = POP_REQUEST;
-    end else if (pop_phase == POP_REQUEST && !response_room) begin
+    end else if (pop_phase == POP_REQUEST && pop_waits) begin
       pop_phase_next = POP_REQUEST;
     end else if (pop_phase == POP_REQUEST) begin
       pop_phase_next = POP_NEXT;
