@@ -307,9 +307,15 @@ a read-only register get the two-cycle ERROR response. A transfer is started
 when ``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are 1 at a clock
 edge.
 
-``ahb_hreadyout`` is low while ``ahb_rst_n`` is asserted and until its
-synchronizer releases, so a transfer in the first cycle after the reset is held
-in its address phase rather than lost. Every register lives in the core
+``ahb_hreadyout`` is high while ``ahb_rst_n`` is asserted, from the first
+``ahb_clk`` edge after it asserts, as AHB-Lite asks of every slave. The slave
+leaves its reset two ``ahb_clk`` edges after ``ahb_rst_n`` is released, once
+its synchronizer has passed the release, or three when the release falls
+close to an edge. A transfer that starts at an edge while the slave is still
+in reset gets the two-cycle ERROR response and changes nothing. If
+``ahb_rst_n`` is released just after edge ``E0``, a transfer that starts at
+``E1`` or ``E2`` gets ERROR, and one that starts at ``E3`` or later is carried
+out. Every register lives in the core
 domain, so each transfer crosses to it by a four-phase request and acknowledge
 handshake, and the data phase is held with ``ahb_hreadyout`` low until the
 core side acknowledges. A read after a write therefore sees the write.
@@ -415,7 +421,15 @@ While the alarm is high, every bank stops issuing operations. Requests are
 still accepted until the banks' input queues and the ports' pipelines are
 full. If the sensor raises its alarm at edge ``N``, no bank issues an
 operation at edge ``N + 3`` or later until the alarm falls, which is 2.8
-cycles after the alarm output changes, 200 ps after edge ``N``.
+cycles after the alarm output changes, 200 ps after edge ``N``. If the alarm
+falls at edge ``F``, the banks issue again from edge ``F + 3``.
+
+Each pop of a queue configuration that answers parked dequeues counts as an
+issue, so it waits for the alarm in the same way. A pop that starts at edge
+``P`` is answered at the port at edge ``P + 5`` without contention. While the
+alarm raised at edge ``N`` is high, no queue-disabled response is offered
+after edge ``N + 7``, and the remaining pops follow from edge ``F + 3``,
+oldest first, with the configuration taking effect after the last.
 
 Resets
 ------
@@ -438,5 +452,7 @@ Resets
        that was in flight may or may not take effect in the core domain. The
        slave starts no new transfer to the core side until the old one has
        finished there, so a late acknowledge never ends a new transfer.
+       A transfer that starts before the slave leaves its reset gets ERROR
+       (section AHB-Lite slave).
    * - both
      - As ``core_rst_n`` alone, and the slave is idle.

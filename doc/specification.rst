@@ -504,7 +504,9 @@ Alarm path
 
 The alarm register beside the sensor drives the stall pins of all four
 partitions directly. Each partition registers the stall and holds its issue
-stage.
+stage, and with it the pop sequence of a queue configuration, whose every pop
+of a parked dequeue is an issue of its own. The pop of an enqueue that
+completes a waiter belongs to that enqueue's issue and goes on.
 
 .. list-table::
    :header-rows: 1

@@ -49,7 +49,6 @@ module ahb_slave (
   logic finish;
   logic [15:2] phase_address;
   logic phase_write;
-  logic ready_register;
   logic phase_clock;
   logic request_clock;
   logic read_clock;
@@ -71,60 +70,65 @@ module ahb_slave (
   assign malformed = hsize != 3'd2 || haddr[1:0] != 2'b00;
 
   // Raise a request only once both the acknowledge and busy of the last one are low
-  assign raise = state == SLAVE_WAIT_IDLE && core_ready_sync && !acknowledge_sync && !busy_sync;
+  assign raise = rst_n && state == SLAVE_WAIT_IDLE && core_ready_sync && !acknowledge_sync && !busy_sync;
   assign finish = state == SLAVE_WAIT_ACK && core_ready_sync && acknowledge_sync;
 
+  // A transfer that starts while the slave is in reset gets the two-cycle
+  // ERROR response and changes nothing. HRESETn can release just before an
+  // address phase, while the release is still in the synchronizer.
   always_comb begin
     next = state;
-    case (state)
-      SLAVE_IDLE,
-      SLAVE_ERROR_SECOND: begin
-        if (!start) begin
-          next = SLAVE_IDLE;
-        end else if (malformed || !core_ready_sync) begin
-          next = SLAVE_ERROR_FIRST;
-        end else begin
-          next = SLAVE_WAIT_IDLE;
-        end
-      end
-      SLAVE_WAIT_IDLE: begin
-        if (!core_ready_sync) begin
-          next = SLAVE_ERROR_FIRST;
-        end else if (raise) begin
-          next = SLAVE_WAIT_ACK;
-        end
-      end
-      SLAVE_WAIT_ACK: begin
-        if (!core_ready_sync) begin
-          next = SLAVE_ERROR_FIRST;
-        end else if (acknowledge_sync && response_error) begin
-          next = SLAVE_ERROR_FIRST;
-        end else if (acknowledge_sync) begin
-          next = SLAVE_IDLE;
-        end
-      end
-      SLAVE_ERROR_FIRST: next = SLAVE_ERROR_SECOND;
-      default: next = SLAVE_IDLE;
-    endcase
-  end
-
-  // State and registered outputs
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= SLAVE_IDLE;
-      request <= 1'b0;
-      ready_register <= 1'b1;
-      hresp <= 1'b0;
+      if (state == SLAVE_ERROR_FIRST) begin
+        next = SLAVE_ERROR_SECOND;
+      end else if (start) begin
+        next = SLAVE_ERROR_FIRST;
+      end else begin
+        next = SLAVE_IDLE;
+      end
     end else begin
-      state <= next;
-      request <= next == SLAVE_WAIT_ACK;
-      ready_register <= next == SLAVE_IDLE || next == SLAVE_ERROR_SECOND;
-      hresp <= next == SLAVE_ERROR_FIRST || next == SLAVE_ERROR_SECOND;
+      case (state)
+        SLAVE_IDLE,
+        SLAVE_ERROR_SECOND: begin
+          if (!start) begin
+            next = SLAVE_IDLE;
+          end else if (malformed || !core_ready_sync) begin
+            next = SLAVE_ERROR_FIRST;
+          end else begin
+            next = SLAVE_WAIT_IDLE;
+          end
+        end
+        SLAVE_WAIT_IDLE: begin
+          if (!core_ready_sync) begin
+            next = SLAVE_ERROR_FIRST;
+          end else if (raise) begin
+            next = SLAVE_WAIT_ACK;
+          end
+        end
+        SLAVE_WAIT_ACK: begin
+          if (!core_ready_sync) begin
+            next = SLAVE_ERROR_FIRST;
+          end else if (acknowledge_sync && response_error) begin
+            next = SLAVE_ERROR_FIRST;
+          end else if (acknowledge_sync) begin
+            next = SLAVE_IDLE;
+          end
+        end
+        SLAVE_ERROR_FIRST: next = SLAVE_ERROR_SECOND;
+        default: next = SLAVE_IDLE;
+      endcase
     end
   end
 
-  // Ready is low from the reset's assertion until its synchronizer releases
-  assign hreadyout = ready_register & rst_n;
+  // State and registered outputs
+  // Ready is high in reset, as AHB-Lite asks of every slave, and low only in
+  // wait states and the first cycle of ERROR.
+  always_ff @(posedge clk) begin
+    state <= next;
+    request <= next == SLAVE_WAIT_ACK;
+    hreadyout <= next == SLAVE_IDLE || next == SLAVE_ERROR_SECOND;
+    hresp <= next == SLAVE_ERROR_FIRST || next == SLAVE_ERROR_SECOND;
+  end
 
   // Address phase
   clock_gate u_phase_gate (
