@@ -80,8 +80,8 @@ set_output_delay {*}$ahb_outside -min 0 $ahb_scan_out
 # Bound the resets
 # Both resets assert asynchronously and release through a synchronizer, and
 # each is held for at least 8 core_clk cycles. Their paths are bounded to one
-# core_clk period, which keeps the asynchronous fall of reqN_ready and
-# ahb_hreadyout prompt, and have no hold check.
+# core_clk period, which keeps the asynchronous fall of reqN_ready prompt,
+# and have no hold check.
 set reset_ports [get_ports {core_rst_n ahb_rst_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -489,17 +489,17 @@ block. Each partition synchronizes the core reset again, beside the bank.
    * - ``ahb_rst_n``
      - West, M6
      - 8 cycles of ``core_clk`` and 4 of ``ahb_clk``
-     - ``ahb_hreadyout`` is low until its synchronizer releases, so a
-       transfer in the first cycle after the reset waits in its address
-       phase.
+     - ``ahb_hreadyout`` is high in reset. A transfer that starts in the
+       first two ``ahb_clk`` cycles after the release, while the slave's
+       synchronizer still holds it in reset, gets ERROR and changes
+       nothing.
 
 The minimum length is 10 ns at the nominal clocks. It covers the two-flop
 synchronizers in both directions of the AHB handshake, which lets both halves
 see a transfer that was in flight. The effect of each reset alone is given in
 the Interface document, section Resets. The constraints bound the paths from
 both reset pins to one ``core_clk`` period (1,111 ps) with no hold check,
-which keeps the asynchronous fall of ``reqN_ready`` and ``ahb_hreadyout``
-prompt.
+which keeps the asynchronous fall of ``reqN_ready`` prompt.
 
 Port budgets
 ------------

@@ -57,7 +57,7 @@ Mesh request ports
    * - ``reqN_valid``
      - in
      - 1
-     - A request is offered.
+     - A request is offered. It must stay offered, unchanged, until accepted.
    * - ``reqN_ready``
      - out
      - 1
@@ -134,6 +134,8 @@ Mesh response ports
      - 1
      - XOR of ``rspN_status``, ``rspN_core``, ``rspN_tag`` and ``rspN_entry``.
 
+A response that waits for ``rspN_ready`` holds back the later responses of
+its bank to both ports, while responses of other banks pass it.
 ``rspN_valid`` is low while ``core_rst_n`` is asserted, and responses that
 were in flight at a core reset are lost.
 
@@ -253,8 +255,9 @@ reach their ports in either order.
 A response always returns on the port that carried its request. The response
 to a parked dequeue returns on the port that carried the dequeue.
 
-Requests from the two ports to one bank in the same cycle are ordered by a
-round-robin arbiter, so their order is free. Requests from one port are
+Requests of the two ports to one bank are ordered by that bank's round-robin
+arbiter, so their order is free, also when the ports accepted them in
+different cycles. Requests from one port are
 accepted by their banks in the port's order. Nothing is ordered between
 different queues, and responses of different queues can leave a port in any
 order.
@@ -262,7 +265,9 @@ order.
 Without contention, a response is offered 12 cycles after its request was
 accepted: if the request was accepted at edge ``A``, ``rspN_valid`` is
 sampled 1 at edge ``A + 12``. A rejected request is answered within the same
-12 cycles, and can overtake the responses of earlier requests. An
+12 cycles, and can overtake the responses of earlier requests. An enqueue
+that completes a parked dequeue is answered at ``A + 13``, one cycle after
+the waiter's response at ``A + 12``. An
 operation accepted at edge ``A`` issues in its bank no earlier than edge
 ``A + 5``.
 
@@ -321,7 +326,14 @@ handshake, and the data phase is held with ``ahb_hreadyout`` low until the
 core side acknowledges. A read after a write therefore sees the write.
 
 While the core domain is in reset, or clearing its tables after a reset, every
-transfer gets ERROR and changes nothing.
+transfer gets ERROR and changes nothing. A transfer that starts less than two
+``ahb_clk`` cycles after the request ports become ready at the end of the
+clear may still get ERROR, because the ready level reaches the slave through
+a synchronizer.
+
+At the nominal clocks a transfer ends after at most 10 wait states. A
+transfer right behind another to the core side waits longest, until the busy
+level of the first has crossed back.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -356,16 +368,21 @@ transfer gets ERROR and changes nothing.
      - ``CONFIG_STATUS``
      - read
      - [0] a queue configuration is pending, [1] the last queue configuration
-       has completed. Reset value 0.
+       has completed. Reset value 0. A configuration that the block takes sets
+       it to 0b01, so bit 1 reads 0 while a configuration is pending.
    * - 0x800C
      - ``HEADER_ERRORS``
      - read, write
      - [15:0] count of header parity errors, saturating. A write clears it.
+       Reset value 0. A header parity error of a request accepted while the
+       clearing write is in progress may or may not be counted.
    * - 0x8010
      - ``HEADER_ERROR_LOG``
      - read
      - [12:0] tag, [19:13] core, [30:20] handle, [31] port of the latest
-       header parity error
+       header parity error. Reset value 0. When both ports see a header
+       parity error in the same cycle, the log keeps port 1's and the count
+       rises by two.
 
 A write ignores every bit that no field of its register names, so
 ``ahb_hwdata[31:29]`` is never read. The slave treats sequential and
@@ -381,7 +398,10 @@ Handle table writes
 A write to ``HANDLE[h]`` writes both ports' copies of the table in one cycle,
 and both lookups pause for that cycle. The transfer ends after the write. A
 request accepted after the transfer has ended is checked against the new entry.
-A request accepted earlier may be checked against either entry.
+A request accepted earlier may be checked against either entry. A write to
+``ASID[c]`` follows the same rule for the requests of core ``c``: a request
+accepted after the transfer has ended is checked against the new value, and
+one accepted earlier against either.
 
 Queue configuration
 ^^^^^^^^^^^^^^^^^^^
@@ -416,6 +436,8 @@ Sensor
 The sensor is enabled by ``SENSOR_CONTROL[16]``. While enabled it gives a
 droop code in every cycle, and its alarm is high while the code exceeds the
 threshold. ``SENSOR_CODE`` holds the latest valid code and the current alarm.
+While the sensor is disabled its alarm is low, and ``SENSOR_CODE[9:0]`` keeps
+the last valid code.
 
 While the alarm is high, every bank stops issuing operations. Requests are
 still accepted until the banks' input queues and the ports' pipelines are

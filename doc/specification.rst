@@ -216,6 +216,73 @@ aligned to its size, so the entry address is the base ORed with the offset and
 wrapping is a mask of the offset. Entry address ``a`` lives in ring SRAM
 ``a[1:0]`` at row ``a[9:2]``.
 
+Partition ports
+^^^^^^^^^^^^^^^
+
+Every output of ``qbank`` is driven by a flop and every input ends at a flop.
+The scan ports ``scan_en``, ``test_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]`` are left out of the table.
+
+.. list-table:: Ports of ``qbank``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - ``core_clk`` and the top's synchronized core reset, which the partition
+       synchronizes again.
+   * - ``req_valid``
+     - in
+     - 1
+     - An operation arrives. It spends one credit of the input queue.
+   * - ``req_op``
+     - in
+     - 2
+     - 0 enqueue, 1 blocking dequeue, 2 non-blocking dequeue, 3 queue
+       configuration.
+   * - ``req_queue``, ``req_port``, ``req_core``, ``req_tag``
+     - in
+     - 8, 1, 7, 13
+     - Queue of the bank, the response port, and the requester's core and tag.
+   * - ``req_entry``
+     - in
+     - 64
+     - Entry to enqueue. A queue configuration carries the ring base in
+       ``req_entry[9:0]``, the log2 size in ``[13:10]`` and the enable in
+       ``[14]``.
+   * - ``req_credit``
+     - out
+     - 1
+     - One input queue slot is free again (section Credits and queue depths).
+   * - ``rsp_valid``, ``rsp_port``, ``rsp_status``, ``rsp_core``, ``rsp_tag``,
+       ``rsp_entry``
+     - out
+     - 1, 1, 3, 7, 13, 64
+     - A response, with the port that carried its request.
+   * - ``rsp_credit``
+     - in
+     - 1
+     - One slot of the top's response queue for this bank is free again
+       (section Credits and queue depths).
+   * - ``stall``
+     - in
+     - 1
+     - The sensor alarm from the register beside the sensor (section Alarm
+       path).
+   * - ``config_ack``
+     - out
+     - 1
+     - A queue configuration has taken effect (section Queue configuration).
+   * - ``init_done``
+     - out
+     - 1
+     - The state words are cleared. It rises 131 ``core_clk`` cycles after
+       ``rst_n`` is released.
+
 Bank pipeline
 ^^^^^^^^^^^^^
 
@@ -318,8 +385,9 @@ Credits and queue depths
 
 A request crossbar grant at edge 3 spends one credit of the input queue of the
 bank. The operation enters the queue at edge 4 and frees its slot when it
-issues at edge 5. The credit passes the output flop of the partition at edge 6
-and can be spent again at edge 7, so the round trip is four cycles. Each input
+issues at edge 5, where the partition's credit flop is set. The top counts
+the credit at edge 6 and can spend it again at edge 7, so the round trip is
+four cycles. Each input
 queue holds four operations, which lets the crossbar send one operation to a
 bank in every cycle. When the queue is empty, an arriving operation bypasses it
 and issues at the next edge, so the latency stays at 12 cycles.
@@ -466,6 +534,14 @@ busy levels are low, so a transfer left in flight by a reset of the AHB domain
 can never complete the next one. The core ready level is low from the assertion
 of ``core_rst_n`` until the table and state clears have finished, and while it
 is low the slave answers every transfer with ERROR.
+
+The slave's own reset is the output of its ``reset_sync``, which releases two
+``ahb_clk`` edges after ``ahb_rst_n``. AHB-Lite lets a master start a transfer
+in the first cycle after the release, with the bus ``HREADY`` high from the
+other slaves, so the slave keeps answering the bus while it is held. Its
+``ahb_hreadyout`` and ``ahb_hresp`` are plain registers, high and low in
+reset, and a transfer that starts in reset gets the two-cycle ERROR response
+and raises no request to the core side.
 
 The held buses are constrained with ``set_max_delay`` of one ``core_clk``
 period (1,111 ps) and no hold check. They are stable for at least two cycles of
