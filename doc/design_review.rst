@@ -221,3 +221,40 @@ bank RTL and the Specification.
      - ``RESP_DEPTH`` must be at least 3. The planned range of 12 to 22 is
        not affected.
      - bank pipeline model
+
+Review of the design after layout
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - #
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - On an AHB-Lite bus, HREADY is high in reset and in the cycle after
+       ``ahb_rst_n`` is released. A write to a handle register in that cycle
+       is not taken by the slave, which is still in reset behind its
+       synchronizer, and ends OKAY without effect; a read ends OKAY with stale
+       data.
+     - high
+     - ``ahb_hreadyout`` is high in reset. A transfer that starts before the
+       slave leaves reset gets the two-cycle ERROR response and changes
+       nothing.
+     - ``resets`` (a write and a read at each of the first edges after
+       releases at six offsets, with ``ahb_hreadyout`` checked in reset), every
+       test (``ahb_hreadyout`` high at each edge in AHB reset)
+   * - R21
+     - A queue configuration pops its parked dequeues one at a time. With 60
+       parked dequeues, an alarm that rises after the first pop does not stop
+       the later pops, so the bank goes on issuing for about 120 cycles of the
+       alarm.
+     - high
+     - The configuration's next pop waits while the sensor stall is held, and
+       the pops go on, oldest first, after the alarm falls.
+     - ``alarm`` (configurations popping 60 and 220 parked dequeues in each
+       bank while the alarm rises, with every answer checked against the
+       alarm)

@@ -12,6 +12,8 @@ module qcache_tb;
   localparam int CLEAR_CYCLES = 2100;
   localparam int LATENCY_CYCLES = 12;
   localparam int ISSUE_CYCLES = 5;
+  // a configuration's pop of a parked dequeue at edge P is answered at P + 5
+  localparam int POP_ANSWER_CYCLES = 5;
   localparam real SENSOR_DELAY_NS = 0.2;
   localparam int AHB_TIMEOUT = 6000;
 
@@ -74,7 +76,16 @@ module qcache_tb;
   // test ports
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  assign ahb_hready = ahb_hreadyout;
+  // Bus HREADY comes from this slave in its data phases and from the default
+  // slave otherwise, so it is high in reset and in the cycle after release.
+  logic bus_data_phase = 1'b0;
+
+  always @(posedge ahb_clk or negedge ahb_rst_n) begin
+    if (!ahb_rst_n) bus_data_phase <= 1'b0;
+    else if (ahb_hready) bus_data_phase <= ahb_hsel;
+  end
+
+  assign ahb_hready = bus_data_phase ? ahb_hreadyout : 1'b1;
 
   qcache dut (
     .core_clk(core_clk),
@@ -204,6 +215,12 @@ module qcache_tb;
   int max_latency;
   longint record_accept[$];
   longint record_response[$];
+  int record_bank[$];
+
+  // responses of one queue, in the order taken
+  int watched_queue = -1;
+  longint watched_cycle[$];
+  logic [2:0] watched_status[$];
   int window_accepts;
   longint window_start;
   longint window_end;
@@ -274,6 +291,11 @@ module qcache_tb;
       if (latency > max_latency) max_latency = latency;
       record_accept.push_back(accepted_at);
       record_response.push_back(cycle);
+      record_bank.push_back(queue < 0 ? -1 : queue % BANKS);
+    end
+    if (queue >= 0 && queue == watched_queue) begin
+      watched_cycle.push_back(cycle);
+      watched_status.push_back(response.status);
     end
     if (tag_target[port][response.tag] >= 0) begin
       awaiting[port][tag_target[port][response.tag]]--;
@@ -454,9 +476,19 @@ module qcache_tb;
   logic [31:0] ahb_sampled_data;
 
   always @(posedge ahb_clk) begin
-    ahb_sampled_ready <= ahb_hreadyout;
+    ahb_sampled_ready <= ahb_hready;
     ahb_sampled_resp <= ahb_hresp;
     ahb_sampled_data <= ahb_hrdata;
+  end
+
+  // Check ahb_hreadyout at every edge after one in AHB reset
+  // The output is a register, so it may still be low between the assertion
+  // and the first edge after it.
+  bit ahb_reset_edge = 1'b0;
+
+  always @(posedge ahb_clk) begin
+    if (ahb_reset_edge && ahb_hreadyout !== 1'b1) fail("ahb_hreadyout is not high in AHB reset");
+    ahb_reset_edge = ahb_rst_n === 1'b0;
   end
 
   // Wait for a rising edge of ahb_clk and for its samples
@@ -471,8 +503,11 @@ module qcache_tb;
     ahb_hwrite <= 1'b0;
   endtask
 
+  // A transfer normally starts its address phase after the next edge, or at
+  // once with drive_now, so that it is sampled at the coming edge.
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
-                              input logic [2:0] size, output logic [31:0] read_data, output int result);
+                              input logic [2:0] size, output logic [31:0] read_data, output int result,
+                              input bit drive_now = 1'b0);
     int waited = 0;
     bit first_error_cycle = 1'b0;
     read_data = '0;
@@ -481,7 +516,13 @@ module qcache_tb;
     ahb_lock = 1'b1;
 
     // address phase
-    ahb_edge();
+    if (!drive_now) ahb_edge();
+
+    // Keep the bus idle in AHB reset, as a master in reset does.
+    if (ahb_rst_n !== 1'b1) begin
+      ahb_lock = 1'b0;
+      return;
+    end
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b10;
     ahb_haddr <= address;
@@ -763,6 +804,16 @@ module qcache_tb;
       pulse_core_reset(core_offset_ns);
       pulse_ahb_reset(ahb_offset_ns);
     join
+  endtask
+
+  // Write a register right after an AHB reset release
+  // The transfer starts at the second edge after the release, while the
+  // slave is still in reset, so it gets ERROR. The write is then repeated.
+  task automatic write_after_ahb_reset(logic [15:0] address, logic [31:0] data);
+    ahb_write(address, data, AHB_ERROR);
+    ahb_check(address);
+    ahb_write(address, data);
+    ahb_check(address);
   endtask
 
   // Wait for the clear after a core reset and check its length
@@ -1126,6 +1177,7 @@ module qcache_tb;
     max_latency = 0;
     record_accept.delete();
     record_response.delete();
+    record_bank.delete();
   endtask
 
   //--------------------------------------------------------------------------
@@ -1169,12 +1221,203 @@ module qcache_tb;
   // Sensor alarm
   //--------------------------------------------------------------------------
 
+  // An edge offset with its sign, as in N+5 or F-2
+  function automatic string offset(longint value);
+    return $sformatf("%s%0d", value < 0 ? "-" : "+", value < 0 ? -value : value);
+  endfunction
+
+  // Latest issue edge at or after an alarm's rise, as an offset from it, over every case of the alarm test
+  longint alarm_last_issue;
+
+  // Judge every operation of the window against an alarm raised at edge rise and fallen at edge fall
+  // An operation accepted at A is due to issue at A + 5. Those due before
+  // rise + 3 issue on time, and those due from rise + 3 until fall + 3 wait
+  // for the fall, in every bank.
+  task automatic check_alarm_stall(longint rise, longint fall);
+    longint first_refused = -1;
+    int held[BANKS] = '{default: 0};
+    int early = 0;
+    int leaked = 0;
+
+    foreach (record_accept[i]) begin
+      longint due = record_accept[i] + ISSUE_CYCLES;
+      longint answered = record_response[i];
+      int bank = record_bank[i];
+      int latency = int'(answered - record_accept[i]);
+      if (bank < 0 || due >= fall + 3) continue;
+
+      // operations due before the stall
+      if (due < rise + 3) begin
+        if (latency != LATENCY_CYCLES) begin
+          early++;
+          if (early <= 4) begin
+            fail($sformatf("bank %0d operation due at N%s answered after %0d cycles, expected %0d", bank,
+                           offset(due - rise), latency, LATENCY_CYCLES));
+          end
+        end
+        if (latency > LATENCY_CYCLES && due >= rise && (first_refused < 0 || record_accept[i] < first_refused)) begin
+          first_refused = record_accept[i];
+        end
+        if (latency == LATENCY_CYCLES && due >= rise && due - rise > alarm_last_issue) alarm_last_issue = due - rise;
+        continue;
+      end
+
+      // operations held by the alarm
+      held[bank]++;
+      if (answered < fall + 3 + LATENCY_CYCLES - ISSUE_CYCLES) begin
+        leaked++;
+        if (leaked <= 4) begin
+          fail($sformatf("bank %0d operation due at N%s answered at F%s, before an issue at F + 3 allows",
+                         bank, offset(due - rise), offset(answered - fall)));
+        end
+      end
+      if (latency > LATENCY_CYCLES && (first_refused < 0 || record_accept[i] < first_refused)) begin
+        first_refused = record_accept[i];
+      end
+    end
+
+    note($sformatf("alarm at edge %0d, fallen at edge %0d, held operations by bank %0d %0d %0d %0d", rise, fall,
+                   held[0], held[1], held[2], held[3]));
+    if (early > 0) fail($sformatf("%0d operations due before edge N + 3 were late", early));
+    if (leaked > 0) fail($sformatf("%0d operations due during the alarm were answered too early", leaked));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (held[bank] == 0) fail($sformatf("bench: bank %0d had no operation due during the alarm", bank));
+    end
+    if (first_refused < 0) begin
+      fail("no operation was held by the alarm");
+    end else begin
+      note($sformatf("first refused issue at edge %0d", first_refused + ISSUE_CYCLES));
+      if (first_refused + ISSUE_CYCLES != rise + 3) fail("the first refused issue is not at edge N + 3");
+    end
+  endtask
+
+  // Set the droop code that the sensor samples at edge target, from just after an earlier edge
+  task automatic set_droop_at(longint target, int value);
+    while (cycle + 1 < target) @(posedge core_clk);
+    droop_changed_cycle = cycle + 1;
+    #(core_period_ns / 4.0);
+    sensor_stimulus_pkg::droop_code = value[9:0];
+    droop_value = value;
+  endtask
+
+  // Configurations whose pops of parked dequeues meet an alarm, one bank at a time
+  task automatic config_pops_under_alarm(int parks, int bank_queue, int round);
+    logic [31:0] data;
+
+    // park the dequeues in every bank, each queue from one port so that their order is known
+    note($sformatf("parking %0d dequeues on one queue of each bank", parks));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int queue = pq(bank, bank_queue);
+      map_handle(queue, queue, TENANT_A);
+      configure_queue(queue, 2, 1'b1);
+    end
+    for (int i = 0; i < parks; i++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        void'(send(bank % 2, OP_DEQUEUE, pq(bank, bank_queue), (bank % 2) * 8 + i % 8));
+      end
+    end
+    wait_sent(4 * parks + 200, "parks for the configuration pops");
+    wait_cycles(30);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (model.waiter_count(pq(bank, bank_queue)) != parks) fail("bench: parks were not counted");
+    end
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int queue = pq(bank, bank_queue);
+      int port = bank % 2;
+      int delay = (bank * 4 + round * 2) % 12 + 1;
+      longint first_answer;
+      longint rise;
+      longint fall;
+      longint resumed = -1;
+      int prompt = 0;
+      int during = 0;
+      int after = 0;
+      int waited = 0;
+
+      // Configure, and send an enqueue that must see the new state
+      watched_queue = queue;
+      watched_cycle.delete();
+      watched_status.delete();
+      configure_queue(queue, 3, 1'b1, 1'b0);
+      void'(send(port, OP_ENQUEUE, queue, port * 8, random_entry()));
+
+      // Raise the alarm a few cycles after the first queue-disabled answer
+      while (watched_cycle.size() == 0 && waited < 400) begin
+        @(posedge core_clk);
+        #0.01;
+        waited++;
+      end
+      if (watched_cycle.size() == 0) begin
+        fail($sformatf("no queue-disabled answer for queue %0d", queue));
+        return;
+      end
+      first_answer = watched_cycle[0];
+      set_droop_at(first_answer + delay, 900);
+      rise = droop_changed_cycle;
+
+      // The configuration stays pending while the alarm holds its pops.
+      wait_cycles(20);
+      ahb_read(CONFIG_STATUS, data);
+      if (data[1:0] != 2'b01) fail($sformatf("CONFIG_STATUS reads %b while the alarm holds the pops", data[1:0]));
+      while (cycle < rise + 150) @(posedge core_clk);
+      set_droop(100);
+      fall = droop_changed_cycle;
+      wait_config();
+      drain(4 * parks + 400, "configuration pops");
+
+      // Sort the answers by the alarm
+      for (int i = 0; i < watched_cycle.size(); i++) begin
+        if (watched_status[i] != STATUS_DISABLED) continue;
+        if (watched_cycle[i] < fall + 3 + POP_ANSWER_CYCLES && watched_cycle[i] - POP_ANSWER_CYCLES >= rise
+            && watched_cycle[i] - POP_ANSWER_CYCLES - rise > alarm_last_issue) begin
+          alarm_last_issue = watched_cycle[i] - POP_ANSWER_CYCLES - rise;
+        end
+        if (watched_cycle[i] < rise + 3 + POP_ANSWER_CYCLES) begin
+          prompt++;
+        end else if (watched_cycle[i] < fall + 3 + POP_ANSWER_CYCLES) begin
+          during++;
+          if (during <= 4) begin
+            fail($sformatf("bank %0d queue-disabled answer at N%s while the alarm is high, fallen at N%s", bank,
+                           offset(watched_cycle[i] - rise), offset(fall - rise)));
+          end
+        end else begin
+          if (resumed < 0) resumed = watched_cycle[i];
+          after++;
+        end
+      end
+      note($sformatf("bank %0d: alarm %0d cycles after the first answer, %0d answers before it, %0d during, %0d after, resumed at F%s",
+                     bank, rise - first_answer, prompt, during, after, offset(resumed < 0 ? 0 : resumed - fall)));
+
+      // check the count, the resumption and the order against the enqueue
+      if (prompt + during + after != parks) begin
+        fail($sformatf("bank %0d: %0d queue-disabled answers, expected %0d", bank, prompt + during + after, parks));
+      end
+      if (during > 0) fail($sformatf("bank %0d: %0d queue-disabled answers while the alarm was high", bank, during));
+      if (after == 0) begin
+        fail($sformatf("bench: bank %0d finished its pops before the alarm", bank));
+      end else if (resumed != fall + 3 + POP_ANSWER_CYCLES) begin
+        fail($sformatf("bank %0d: pops resumed with an answer at F%s, expected F + %0d", bank, offset(resumed - fall),
+                       3 + POP_ANSWER_CYCLES));
+      end
+      if (watched_cycle.size() != parks + 1 || watched_status[watched_cycle.size() - 1] != STATUS_DONE) begin
+        fail($sformatf("bank %0d: the enqueue behind the configuration was not answered last", bank));
+      end
+      watched_queue = -1;
+
+      // The new ring holds 8 entries.
+      enqueue_many(port, queue, 8);
+      for (int i = 0; i < 9; i++) void'(send(port, OP_DEQUEUE_NB, queue, port * 8));
+      drain(200, "new state after the configuration pops");
+    end
+  endtask
+
   task automatic test_alarm();
     longint alarm_edge;
-    longint first_refused;
+    longint fall_edge;
     real stall;
-    int early = 0;
 
+    alarm_last_issue = -1;
     note("configuring 32 queues");
     setup_spread(8, 4);
     traffic_by_bank = 1'b1;
@@ -1194,28 +1437,11 @@ module qcache_tb;
     join
     note("lowering the alarm");
     set_droop(100);
+    fall_edge = droop_changed_cycle;
     run_traffic(300);
     drain(1000, "alarm");
     timing_record = 1'b0;
-
-    // Find the first operation that did not issue on time, from its response.
-    first_refused = -1;
-    foreach (record_accept[i]) begin
-      if (record_response[i] - record_accept[i] > LATENCY_CYCLES) begin
-        if (record_accept[i] + ISSUE_CYCLES < alarm_edge) early++;
-        else if (first_refused < 0 || record_accept[i] < first_refused) first_refused = record_accept[i];
-      end
-    end
-    if (early > 0) fail($sformatf("%0d operations were late before the alarm rose", early));
-    if (first_refused < 0) begin
-      fail("no operation was held by the alarm");
-    end else begin
-      stall = real'(first_refused + ISSUE_CYCLES - alarm_edge) - SENSOR_DELAY_NS / core_period_ns;
-      $display("FIGURE alarm_stall_cycles %0.2f", stall);
-      note($sformatf("alarm at edge %0d, first refused issue at edge %0d", alarm_edge,
-                     first_refused + ISSUE_CYCLES));
-      if (first_refused + ISSUE_CYCLES > alarm_edge + 3) fail("an operation issued at or after edge N + 3");
-    end
+    check_alarm_stall(alarm_edge, fall_edge);
 
     // a one-cycle alarm loses nothing
     note("one-cycle alarm pulse");
@@ -1246,6 +1472,22 @@ module qcache_tb;
     ready_percent[1] = 100;
     drain(2000, "alarm backpressure");
     check_sensor_code();
+
+    // configuration pops held by the alarm, with a short and a long list
+    config_pops_under_alarm(60, 40, 0);
+    wait_cycles(100);
+    config_pops_under_alarm(220, 41, 1);
+    check_sensor_code();
+
+    // The stall holds from the edge after the latest issue seen in any case.
+    if (alarm_last_issue < 0) begin
+      fail("bench: no issue was seen at or after an alarm's rise");
+    end else begin
+      stall = real'(alarm_last_issue + 1) - SENSOR_DELAY_NS / core_period_ns;
+      $display("FIGURE alarm_stall_cycles %0.2f", stall);
+      note($sformatf("latest issue during an alarm at edge N+%0d", alarm_last_issue));
+      if (alarm_last_issue >= 3) fail($sformatf("an operation issued at edge N+%0d while the alarm was high", alarm_last_issue));
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1343,8 +1585,7 @@ module qcache_tb;
           ahb_transfer(1'b1, ASID_BASE + 16'(5 * 4), 32'h0000_7777, 3'd2, data, result);
           pulse_ahb_reset(0.4);
         join
-        ahb_write(HANDLE_BASE + 16'(601 * 4), 32'h1C00_1234);
-        ahb_check(HANDLE_BASE + 16'(601 * 4));
+        write_after_ahb_reset(HANDLE_BASE + 16'(601 * 4), 32'h1C00_1234);
         ahb_read(ASID_BASE + 16'(5 * 4), data);
         if (data[15:0] != previous[15:0] && data[15:0] != 16'h7777) fail("ASID write in flight left a third value");
         model.write_asid(5, data);
@@ -1411,8 +1652,7 @@ module qcache_tb;
             end
           join
           // the first transfer after the AHB reset is a table write
-          ahb_write(HANDLE_BASE + 16'(701 * 4), value ^ 32'h0000_03FF);
-          ahb_check(HANDLE_BASE + 16'(701 * 4));
+          write_after_ahb_reset(HANDLE_BASE + 16'(701 * 4), value ^ 32'h0000_03FF);
           if (table_write) begin
             ahb_read(HANDLE_BASE + 16'(700 * 4), data);
             if ((data & 32'h1FFF_FFFF) != (previous & 32'h1FFF_FFFF) && (data & 32'h1FFF_FFFF) != value) begin
@@ -1435,8 +1675,7 @@ module qcache_tb;
     wait_cycles(10);
     configure_queue(pq(2, 1), 2, 1'b1, 1'b0);
     pulse_ahb_reset(0.8);
-    ahb_write(HANDLE_BASE + 16'(702 * 4), 32'h1C00_0ABC);
-    ahb_check(HANDLE_BASE + 16'(702 * 4));
+    write_after_ahb_reset(HANDLE_BASE + 16'(702 * 4), 32'h1C00_0ABC);
     ahb_read(CONFIG_STATUS, data);
     if (data[1:0] != 2'b01) fail($sformatf("CONFIG_STATUS reads %b under the alarm", data[1:0]));
     check_sensor_code();
@@ -1448,6 +1687,7 @@ module qcache_tb;
 
     core_reset_in_back_to_back();
     release_through_synchronizers();
+    first_transfers_after_ahb_reset();
   endtask
 
   // Core reset swept across two back-to-back ASID writes
@@ -1491,21 +1731,19 @@ module qcache_tb;
     setup_after_reset();
   endtask
 
-  // AHB clock edges after an AHB reset release that still find ahb_hreadyout low
+  // AHB clock edges after an AHB reset release at which a transfer still gets ERROR
+  // The release falls 0.4 ns after an edge, well clear of the next.
   task automatic ahb_release_edges(bit bypass, output int edges);
-    wait (!ahb_lock);
-    test_mode = bypass;
-    @(posedge ahb_clk);
-    #(0.4);
-    ahb_rst_n = 1'b0;
-    #(reset_ns);
-    ahb_rst_n = 1'b1;
-    #0.01;
+    logic [31:0] data;
+    int result;
     edges = 0;
-    while (ahb_hreadyout !== 1'b1 && edges < 10) begin
-      @(posedge ahb_clk);
-      #0.01;
-      edges++;
+    test_mode = bypass;
+    for (int start = 1; start <= 4; start++) begin
+      pulse_ahb_reset(0.4);
+      repeat (start - 1) ahb_edge();
+      ahb_transfer(1'b0, SENSOR_CONTROL, 32'd0, 3'd2, data, result, 1'b1);
+      if (result != AHB_ERROR) break;
+      edges = start;
     end
     test_mode = 1'b0;
   endtask
@@ -1531,12 +1769,77 @@ module qcache_tb;
     note("AHB reset release with and without its synchronizer");
     ahb_release_edges(1'b0, functional_edges);
     ahb_release_edges(1'b1, bypassed_edges);
-    note($sformatf("ahb_hreadyout high %0d edges after release, %0d in test mode", functional_edges, bypassed_edges));
-    if (bypassed_edges != 0) fail("ahb_hreadyout does not follow ahb_rst_n in test mode");
-    if (functional_edges < 2) begin
-      fail($sformatf("AHB reset release passes %0d synchronizer edges, expected at least 2", functional_edges));
+    note($sformatf("transfers refused at %0d edges after release, %0d in test mode", functional_edges,
+                   bypassed_edges));
+    if (bypassed_edges != 0) fail("the AHB slave does not leave reset with ahb_rst_n in test mode");
+    if (functional_edges != 2) begin
+      fail($sformatf("AHB reset release passes %0d synchronizer edges, expected 2", functional_edges));
     end
     ahb_check(SENSOR_CONTROL);
+  endtask
+
+  // A transfer started at edge start after an AHB reset released offset_ns after an edge
+  task automatic transfer_after_release(bit write, logic [15:0] address, logic [31:0] value, real offset_ns,
+                                        int start, output int result, output logic [31:0] read_data);
+    pulse_ahb_reset(offset_ns);
+    repeat (start - 1) ahb_edge();
+    ahb_transfer(write, address, value, 3'd2, read_data, result, 1'b1);
+  endtask
+
+  // Transfers in the first edges after an AHB reset, on a bus whose HREADY is high
+  // A release within NEAR_EDGE_NS of an edge may take a third edge through the
+  // synchronizer, so there the transfer at E3 may get either response.
+  task automatic first_transfers_after_ahb_reset();
+    localparam real NEAR_EDGE_NS = 0.1;
+    logic [15:0] address = HANDLE_BASE + 16'(710 * 4);
+    real offsets[6] = '{0.4, 1.25, 2.2, 2.47, 0.03, 0.7};
+    logic [31:0] read_data;
+    int result;
+    int serial = 0;
+
+    // Start from an idle core domain and a known register value
+    note("first transfers after an AHB reset");
+    drain(2000, "before the AHB reset edges");
+    if (!core_clear_done) fail("core domain still clearing before the AHB reset edges");
+    ahb_write(address, 32'h1C00_0710);
+    ahb_check(address);
+
+    foreach (offsets[i]) begin
+      bit near_edge = offsets[i] < NEAR_EDGE_NS || offsets[i] > AHB_PERIOD_NS - NEAR_EDGE_NS;
+      int last_start = near_edge ? 4 : 3;
+      for (int kind = 0; kind < 2; kind++) begin
+        bit write = kind == 0;
+        int refused = 0;
+        for (int start = 1; start <= last_start; start++) begin
+          logic [31:0] value = 32'h1C00_0000 | 32'(16'h2000 + serial * 16'h0107);
+          int want = start <= 2 ? AHB_ERROR : AHB_OKAY;
+          serial++;
+          transfer_after_release(write, address, value, offsets[i], start, result, read_data);
+          if (result == AHB_ERROR) refused = start;
+
+          // check the response against the interface
+          if (near_edge && start == 3 && result != AHB_ABORTED) begin
+            want = result;
+          end
+          if (result != want) begin
+            fail($sformatf("AHB %s at E%0d after a release %0.2f ns past an edge: %s, expected %s",
+                           write ? "write" : "read", start, offsets[i], result_name(result), result_name(want)));
+          end
+
+          // check the register: an ERROR changes nothing, and an OKAY read returns it
+          if (write && result == AHB_OKAY) begin
+            apply_write(address, value);
+          end else if (!write && result == AHB_OKAY
+                       && (read_data & 32'hDFFF_FFFF) !== (model.read_handle(710) & 32'hDFFF_FFFF)) begin
+            fail($sformatf("AHB read at E%0d after release gives %h, expected %h", start, read_data,
+                           model.read_handle(710)));
+          end
+          ahb_check(address);
+        end
+        note($sformatf("release %0.2f ns past an edge: %s refused at the first %0d edges", offsets[i],
+                       write ? "writes" : "reads", refused));
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------
