@@ -26,3 +26,24 @@ The partition's outline is fixed at a core of 88.236 x 113.4 um (1,634 sites
 by 420 rows) and a die of 90.396 x 115.56 um, the width that the first
 synthesis gave for 56% utilization. The final layout of run r08 measured
 57.7%. The top's die of 328.3 x 246.2 um follows from this outline.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 6e7585b
+     - A queue configuration's next pop of a parked dequeue waits while the
+       sensor stall is held (``bank_pipeline``)
+     - review finding R21: the pops went on through a droop alarm
+   * - 91a0315
+     - ``ahb_hreadyout`` high in AHB reset; a transfer that starts before the
+       slave leaves reset gets ERROR (``ahb_slave``)
+     - review finding R20: the first transfer after ``ahb_rst_n`` ended OKAY
+       without effect
+
+Both are laid out in build f01 (``f01_mended_rtl_build.rst``).

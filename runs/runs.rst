@@ -914,6 +914,30 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - none
      - not run
      - every output through global route the same as d01's
+   * - f01
+     - 6e7585b (``qbank``), 10bb6c2 (``qcache``)
+     - both
+     - the mended RTL of R20 and R21 in a new clone: the partition to its
+       views, the top to global route, its detailed route started
+     - +38.3 (``qbank`` extracted), +11.0 (``qcache`` at global route)
+     - 0
+     - +7.2 at FF (``qbank`` extracted), +8.1 at FF (``qcache`` at global
+       route)
+     - none
+     - no routing marker (``qbank``)
+     - ``qbank`` 9,436 synthesized, 10,475 routed, 57.6%; ``qcache``
+       15,927 synthesized, skew 68.1 and insertion 461.0 at global route,
+       471 hold buffers
+   * - s20
+     - 4f82621
+     - ``qbank``
+     - ``signoff run --release -j 2`` on f01's partition
+     - +38.3
+     - 0
+     - +7.2 at FF
+     - not judged
+     - passed
+     - SIGNOFF PASS under the release bars, 29 passed
 
 Records
 -------
@@ -946,6 +970,7 @@ Records
    b01_top_clock_balance
    r30_top_route_resistance
    d01_release_build
+   f01_mended_rtl_build
    rtl_freeze
    bench_and_mutants
    target_scripts

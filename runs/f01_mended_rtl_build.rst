@@ -1,0 +1,156 @@
+Build f01 from the mended RTL (runs f01 and s20)
+================================================
+
+Build f01 lays out the RTL with the two defects of review findings R20 and
+R21 mended (``doc/design_review.rst``). It ran in a new clone with
+``build/`` linked to an empty folder under /var/cache: the partition at
+commit 6e7585b, the top through global route at commit 10bb6c2 and its
+detailed route at 4f82621, which adds only tests. The flow is that of build d01
+(commit 7a48c50); the commits since change the RTL of ``bank_pipeline`` and
+``ahb_slave``, a comment of the top's functional SDC, tests and documents.
+Build d01's layouts carry the old RTL and are not released.
+
+The two defects
+---------------
+
+R20. On an AHB-Lite bus, HREADY is high in reset and in the cycle after
+``ahb_rst_n`` is released, from the other slaves or the default slave. The
+slave of release 1.0 drove ``ahb_hreadyout`` low in reset and held its
+state register in reset until its synchronizer's output rose, two edges
+after the release. A transfer sampled at the first edge was ignored, and
+in its data phase the ready register, at its reset value, ended it OKAY:
+a write had no effect, and a read returned stale data. The bench drove the
+bus HREADY from this slave's ``ahb_hreadyout`` alone, which AHB-Lite does
+not give, so it never saw this. Commit 91a0315 makes the slave's outputs
+plain registers that are high in reset, and answers ERROR to a transfer
+that starts before the slave leaves reset.
+
+R21. A queue configuration pops its parked dequeues through the bank
+pipeline one at a time, and only the issue of a new operation waited for
+the sensor stall. A configuration that had issued before the alarm went on
+popping through it, one pop every two cycles. Commit 6e7585b makes the
+configuration's next pop wait, and reserve nothing, while the stall is
+held. The other loops of the bank that start work without an issue were
+read for the same gap: the clear after reset writes state and no response,
+before the ports are ready, and the response drain only empties the
+response buffer; neither needs the stall.
+
+The alarm test behind the 2.82-cycle figure judged only the earliest
+delayed operation, and ran no configuration under the alarm, so R21 passed
+it. Commit 4f82621 judges every operation in every bank, adds
+configurations popping 60 and 220 parked dequeues in each bank while the
+alarm rises, and takes the figure from the latest issue seen after the rise
+in all of these cases. It also adds the first transfers after an AHB reset
+on a bus whose HREADY is high.
+
+The tests against the old RTL, in scratch copies of the checkout with one
+old file each (``signoff run signoff/qcache.toml --only bench``)::
+
+   bank_pipeline.sv of 6e7585b~1:
+   FAIL  bench  13 of 14 items passed
+         fail run/test=alarm: ... bank 0 queue-disabled answer at N+9 while the alarm is high, fallen at N+152
+   ahb_slave.sv of 6e7585b:
+   FAIL  bench  (every test) ... ahb_hreadyout is not high in AHB reset
+   ahb_slave.sv of 6e7585b, with the check of ahb_hreadyout in reset turned off:
+   FAIL  bench  13 of 14 items passed
+         MISMATCH ...: AHB write 1c001234 to 0964: OKAY, expected ERROR
+         MISMATCH ...: register 0964 reads 00000000, expected 1c001234
+
+With the mended RTL at 4f82621, ``signoff run signoff/qcache.toml --only
+lock,design,bench,mutants,coverage`` and ``signoff run signoff/qbank.toml
+--only lock,design,bench,coverage`` passed, with
+``bench_alarm_stall_cycles=2.82``. The alarm test's log::
+
+   alarm: alarm at edge 4527, fallen at edge 4608, held operations by bank 6 6 6 6
+   alarm: first refused issue at edge 4530
+   alarm: bank 0: alarm 1 cycles after the first answer, 5 answers before it, 0 during, 55 after, resumed at F+8
+   ...
+   alarm: bank 3: alarm 3 cycles after the first answer, 6 answers before it, 0 during, 214 after, resumed at F+8
+   alarm: latest issue during an alarm at edge N+2
+
+Partition
+---------
+
+``make views-qbank`` took 67 min 35 s, 61 min of it the detailed route at
+four threads, which left no marker. The ECO stage found nothing that
+misses and wrote its database unchanged.
+
+.. list-table:: The partition of f01
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS
+     - Hold WNS
+     - Other
+   * - synthesis
+     - 
+     - 
+     - 9,436 cells, 3,208 scan flops, SLVT 9.9%
+   * - global route
+     - +20.4 ps
+     - +8.3 ps at FF
+     - 488 hold buffers, no overflow
+   * - extracted route
+     - +38.3 ps
+     - +7.2 ps at FF, +29.8 ps at SS
+     - 0 routing markers; clock pins at TT worst 45.5 ps
+
+Run s20, ``signoff run signoff/qbank.toml --release -j 2`` in the project
+folder with ``build/`` linked to f01's folder::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        13 of 13 items passed, 992 s
+   PASS  mutants      2 of 2 items passed, 1506 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... bench_alarm_stall_cycles=2.82 synth_cells=9436 ... power_mw=46.319 period_ns=1.111
+            setup_slack_ns=0.038278 hold_slack_ns=0.007203 ...
+   SIGNOFF PASS qbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The surviving mutants are the three that the bench record gives as
+equivalent (the upper state SRAM read at every edge, twice, and bit 2 of
+``init_row`` inverted).
+
+``make targets-qbank`` and ``make scan-shift-qbank`` in f01's folder::
+
+   PASS layout utilization: 57.6% of 10006.0 um2, target 56% within 2 points
+   PASS layout slvt: 5.4% (565 of 10475 standard cells), at most 25%
+   PASS clock_tree_SS insertion core_clk: 273.4 ps at SS, at most 333
+   PASS clock_tree_SS skew core_clk: 63.8 ps at SS over 3217 sinks, at most 111
+   PASS clock_tree_FF insertion core_clk: 158.4 ps at FF, at most 333
+   PASS clock_tree_FF skew core_clk: 38.2 ps at FF over 3217 sinks, at most 111
+   scan_shift: PASS, 8 chains
+
+SRAM timing and power rest on the fakeram typical-only models, so these
+slack, power and IR figures are estimates.
+
+.. image:: qbank_routed_f01.png
+
+Top
+---
+
+The top's stages through global route took about 16 minutes at ten
+threads, on the partition's f01 views::
+
+   qcache: 15927 cells, 7 macros, 5542 scan flops, 4 other flops, 174 clock gates, SLVT 6.3%
+   qcache: cells and taps 3311.2 um2, macros 49422.6 um2, utilization 66.8%
+   qcache at global route: setup WNS 11.0 ps TNS 0.0 ps at SS, hold WNS 8.1 ps TNS 0.0 ps at FF, 471 hold buffers, 451 s
+   qcache: 0 slew and capacitance violations on routed estimates at SS
+
+Global route left no overflow (13.5% of the routing resource used). The
+clock-tree target script on ``5_1_grt.odb`` with parasitics estimated from
+the global route (``SPEF=global_route``, SS, nominal)::
+
+   INFO core_clk register earliest 392.9 ps, mean 423.4 ps, latest 443.8 ps
+   INFO core_clk qbank earliest 455.4 ps, mean 459.4 ps, latest 459.8 ps
+   INFO core_clk droop_sensor earliest 411.7 ps, mean 421.0 ps, latest 421.0 ps
+   INFO core_clk fakeram7_2048x39 earliest 444.1 ps, mean 457.1 ps, latest 461.0 ps
+   PASS insertion core_clk: 461.0 ps at SS, at most 556
+   PASS skew core_clk: 68.1 ps at SS over 5446 sinks, at most 111
+   PASS insertion ahb_clk: 235.3 ps at SS, at most 556
+   PASS skew ahb_clk: 24.2 ps at SS over 107 sinks, at most 111
+
+At the same stage d01 read setup +11.0 ps, hold +1.4 ps with 643 hold
+buffers, skew 80.5 ps and insertion 449.7 ps.
+
+The top's detailed route started at 14 threads. Its first pass left 7,568
+markers (c01 11,552, d01 12,754).

@@ -21,9 +21,20 @@ with an empty `build/` (run c01) and signed off from that build: `make
 signoff` ran every step to its end and passed, and both levels gave SIGNOFF
 PASS under the release bars, with nothing open: the partition `qbank` in
 run s16 and the top `qcache` in run s17. The record is
-`runs/release_1.0.rst`; later commits change only records and docs. SRAM
-timing and power rest on the fakeram typical-only models, so every slack,
-power and IR figure below is an estimate.
+`runs/release_1.0.rst`. SRAM timing and power rest on the fakeram
+typical-only models, so every slack, power and IR figure below is an
+estimate.
+
+Release 1.0 has two RTL defects, found after it (review findings R20 and
+R21 in `doc/design_review.rst`), which `main` mends (next section):
+
+- R20: its AHB slave drives `ahb_hreadyout` low in reset, against the
+  AHB-Lite rule that HREADYOUT is high in reset, and a transfer that starts
+  in the first cycle after `ahb_rst_n` is released ends OKAY without
+  effect (a write is lost, a read returns stale data).
+- R21: a queue configuration that issued before a droop alarm goes on
+  popping its parked dequeues through the alarm, one every two cycles, so
+  its bank keeps issuing; the alarm target is missed for those pops.
 
 ![qcache of release 1.0 (run c01): the four banks in the corners, the two handle tables beside the central spine, the sensor at the centre](runs/qcache_routed_c01.png)
 
@@ -37,7 +48,7 @@ power and IR figure below is an estimate.
 | Flat timing across both levels | met in both modes | met: `func` setup +13.4 ps (into `u_bank2`) at SS, hold +12.5 ps at SS and +4.3 ps (out of `u_bank0`) at FF; `shift` over +49 ps | c01 (`make signoff`) |
 | Throughput | 2,000 operations per 1,000 cycles | 2,000 | s17, bench `workload` |
 | Contention-free latency | at most 15 cycles | 12 | s17, bench `workload` |
-| Alarm to stalled issue | at most 4 cycles | 2.82 | s17, bench `alarm` |
+| Alarm to stalled issue | at most 4 cycles | missed: a configuration's pops go on through the alarm (R21); 2.82 for other operations, from a check that judged only the earliest delayed one | s17, bench `alarm` of d1f857d |
 | `qbank` cells | 46,000 (limit), about 9,500 planned | 9,505 synthesized, 10,365 routed | s16, c01 |
 | `qcache` own cells | 30,000 (limit), 15,000 planned | 15,926 synthesized, 20,912 routed | s17, c01 |
 | `RESP_DEPTH` | 12 to 22 | 22 | RTL of d1f857d (since r01) |
@@ -54,8 +65,9 @@ power and IR figure below is an estimate.
 | DRC, LVS, routing | no class beyond a stock block's; no routing marker | passed at both levels, no marker; the top's deck ran on 165 of 825 windows | s16, s17 |
 | Scan shift, four-state | every chain flushes; no control output unknown | 8 chains a bank, 48 through both levels; 0 of 13,718 samples unknown on the RTL and on the final netlists | c01 (`make signoff`) |
 
-Closed: every target above, and everything that sign-off and the project's
-own checks judge; `signoff/pending` is empty. Open, as limits that stand
+Closed in release 1.0: every target above but the alarm stall of a
+configuration's pops, and everything that sign-off and the project's own
+checks judged at the time. Open, as limits that stand
 (integration notes, section Known limits): every SRAM figure is an estimate
 on the fakeram typical-only models; the top's DRC covers a sample of 165 of
 its 825 windows; five bank inputs reach their pins with 62 to 84 ps of slew,
@@ -77,9 +89,39 @@ timing and supply evidence); the integration notes in
 
 ## Since release 1.0
 
-Release 1.0.1 is being built from the flow on `main`, which changes the
-following. The release's figures above are still release 1.0's, and the
-hand-off set is still c01's.
+`main` mends release 1.0's two defects and is being laid out again; the
+release's figures above are still release 1.0's, and the hand-off set is
+still c01's.
+
+- R20 (commit 91a0315): the AHB slave's outputs are plain registers, so
+  `ahb_hreadyout` is high in reset from the first `ahb_clk` edge after
+  `ahb_rst_n` falls, and a transfer that starts before the slave leaves
+  reset, two edges after the release, gets the two-cycle ERROR response
+  and changes nothing (Interface, section AHB-Lite slave).
+- R21 (commit 6e7585b): a configuration's next pop of a parked dequeue
+  waits while the sensor stall is held, and the pops go on, oldest first,
+  three edges after the alarm falls (Interface, section Sensor).
+- The bench (commit 4f82621) drives the bus HREADY high outside this
+  slave's data phases, checks `ahb_hreadyout` in every AHB reset, and
+  tries a write and a read at each of the first three edges after releases
+  at six offsets. The alarm test judges every operation in every bank
+  against the alarm, adds configurations popping 60 and 220 parked
+  dequeues in each bank while the alarm rises, and gives
+  `bench_alarm_stall_cycles` from the latest issue after the rise in all
+  of them: 2.82 cycles (run s20). Each new test fails on the old RTL
+  (`runs/f01_mended_rtl_build.rst`).
+- Build f01 lays the mended RTL out in a new clone, with the flow of build
+  d01 (commit 7a48c50); d01's layouts carry the old RTL and are not
+  released. The partition `qbank` is signed off under the release bars in
+  run s20: SIGNOFF PASS, setup +38.3 ps at SS, hold +7.2 ps at FF,
+  46.32 mW at TT, no routing marker; `make targets-qbank` on f01 reads
+  skew 63.8 ps and insertion 273.4 ps at SS and 57.6% utilization. The top `qcache` reached global route with no overflow,
+  setup +11.0 ps at SS, hold +8.1 ps at FF, `core_clk` skew 68.1 ps and
+  insertion 461.0 ps at SS on routed estimates; its detailed route was
+  started. These figures are estimates on the fakeram models.
+
+The flow on `main` also differs from release 1.0's in these ways, all of
+them in builds d01 and f01:
 
 - Every stage repeats. The partition's tree stage hangs its SRAMs in name
   order, and the top leaves out `optimize_mirroring`, which turned two
@@ -94,10 +136,7 @@ hand-off set is still c01's.
   On the stock layer costs the register tree's root nets took detours of
   up to 90 um through the crowded centre, and the registers spread over
   101 ps on routed estimates; with the option they spread over 45 ps
-  (`runs/r30_top_route_resistance.rst`). At global route in d01 the top's
-  skew read 80.5 ps and its insertion 449.7 ps (nominal, routed
-  estimates), against 116.1 ps and 507.9 ps in c02, and setup +11.0 ps
-  against -48.7 ps.
+  (`runs/r30_top_route_resistance.rst`).
 - The top's scan, tree, route and final scripts are folded into
   `flow/common`, with the levels' differences as settings in their
   `config.tcl` and short level scripts. The folded stages rebuilt release
@@ -106,21 +145,19 @@ hand-off set is still c01's.
 - The top's register tree is held back only until its latest register is
   half a branch window after the banks' registers (two delay buffers at its
   root, where release 1.0 had five), and global route brings the banks to
-  the registers' mean again (`runs/b01_top_clock_balance.rst`). After the
-  tree the registers now span 410 to 472 ps at SS on placement estimates,
-  against 429 to 567 ps in release 1.0.
+  the registers' mean again (`runs/b01_top_clock_balance.rst`).
 - Bank inputs over 50 ps at global route get a stronger driver first and a
   buffer beside the pin where that is not enough.
 - The top's ECO stage runs its second round when the first leaves boundary
   paths that it can mend under its 10 ps setup and 8 ps hold margins.
 
-Open on `main`: release 1.0.1's build d01 has the partition signed off
-under the release bars (SIGNOFF PASS, setup +46.6 ps, hold +6.6 ps) and the
-top routed with no marker. On the top's extracted route, before its ECO,
-`core_clk` skew reads 101.9 ps and insertion 457.0 ps at SS, within the
-targets of 111 ps and 556 ps (`runs/d01_release_build.rst`). The top's ECO
-and final stage, `make signoff`, the top's release run and its further DRC
-draws are still to come.
+Open on `main`: the top of f01 is to be routed, repaired by its ECO stage,
+finished and signed off under the release bars, with `make signoff`, the
+top's targets and flat timing, and the hand-off set made again from f01's
+layouts. Until then no layout of the mended RTL is signed off at the top,
+and release 1.0 stands with the two defects above. `signoff/pending` is
+empty. The design has no ECO patch or metal change: the mends are carried
+by a new layout from the mended RTL.
 
 ## How the design got here
 
