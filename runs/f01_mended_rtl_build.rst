@@ -106,6 +106,11 @@ folder with ``build/`` linked to f01's folder::
             setup_slack_ns=0.038278 hold_slack_ns=0.007203 ...
    SIGNOFF PASS qbank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+Run s21, ``signoff run signoff/qbank.toml --record -j 2``, then renewed
+the partition's rows of ``runs/signoff.csv`` (setup 0.038278 ns, hold
+0.007203 ns, 9,436 synthesized cells, 107,810 um of wire) and gave SIGNOFF
+PASS, 28 passed.
+
 The surviving mutants are the three that the bench record gives as
 equivalent (the upper state SRAM read at every edge, twice, and bit 2 of
 ``init_row`` inverted).

@@ -938,6 +938,17 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - not judged
      - passed
      - SIGNOFF PASS under the release bars, 29 passed
+   * - s21
+     - 340c870
+     - ``qbank``
+     - ``signoff run --record -j 2`` on f01's partition
+     - +38.3
+     - 0
+     - +7.2 at FF
+     - not judged
+     - passed
+     - SIGNOFF PASS, 28 passed; the partition's rows of ``signoff.csv``
+       renewed
 
 Records
 -------

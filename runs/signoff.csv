@@ -4,19 +4,19 @@ qbank,bench_latency_cycles,12
 qbank,bench_ops_per_kcycle,2000
 qbank,bench_window_end_ns,9235.7
 qbank,bench_window_start_ns,7011.7
-qbank,cell_area_um2,1955.08
+qbank,cell_area_um2,1964.54
 qbank,core_area_um2,10006
 qbank,die_area_um2,10446.2
 qbank,excepted_endpoints,678
 qbank,exceptions,8
-qbank,hold_slack_ns,0.006553
+qbank,hold_slack_ns,0.007203
 qbank,max_delays_ns,11.111
 qbank,period_ns,1.111
-qbank,power_mw,46.3108
-qbank,setup_slack_ns,0.046592
-qbank,synth_cells,9505
+qbank,power_mw,46.3195
+qbank,setup_slack_ns,0.038278
+qbank,synth_cells,9436
 qbank,timed_endpoints,14098
-qbank,wire_length_um,109607
+qbank,wire_length_um,107809
 qcache,bench_alarm_stall_cycles,2.82
 qcache,bench_latency_cycles,12
 qcache,bench_ops_per_kcycle,2000
