@@ -108,7 +108,7 @@ folder with ``build/`` linked to f01's folder::
 
 Run s21, ``signoff run signoff/qbank.toml --record -j 2``, then renewed
 the partition's rows of ``runs/signoff.csv`` (setup 0.038278 ns, hold
-0.007203 ns, 9,436 synthesized cells, 107,810 um of wire) and gave SIGNOFF
+0.007203 ns, 9,436 synthesized cells, 107,809 um of wire) and gave SIGNOFF
 PASS, 28 passed.
 
 The surviving mutants are the three that the bench record gives as
