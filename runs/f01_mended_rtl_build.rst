@@ -111,6 +111,17 @@ the partition's rows of ``runs/signoff.csv`` (setup 0.038278 ns, hold
 0.007203 ns, 9,436 synthesized cells, 107,809 um of wire) and gave SIGNOFF
 PASS, 28 passed.
 
+The command checks a draw of 36 of the partition's 120 windows. Two more
+draws ran on f01's partition, each with its own folder::
+
+   signoff run signoff/qbank.toml --only drc --seed 2 -j 2 --out ...   PASS  drc  3 of 3 items passed, 546 s
+   signoff run signoff/qbank.toml --only drc --seed 3 -j 2 --out ...   PASS  drc  3 of 3 items passed, 579 s
+
+No marker was judged in any draw; the stock markers that are not judged
+numbered 13,954 (release run), 13,680 (seed 2) and 13,837 (seed 3). Which
+windows the draws share was not worked out for f01, so the number of
+windows checked in all lies between 36 and 108 of 120.
+
 The surviving mutants are the three that the bench record gives as
 equivalent (the upper state SRAM read at every edge, twice, and bit 2 of
 ``init_row`` inverted).
