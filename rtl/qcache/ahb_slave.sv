@@ -37,7 +37,11 @@ module ahb_slave (
     SLAVE_ERROR_SECOND
   } slave_state_t;
 
-  slave_state_t state;
+  // The state register has no reset: the reset is a term of the next state,
+  // which leaves every code, legal or not, for SLAVE_IDLE or the ERROR
+  // states. Synthesis keeps this encoding, since a recoded state register
+  // with no reset state need not leave an illegal power-up code.
+  (* fsm_encoding = "none" *) slave_state_t state;
   slave_state_t next;
 
   logic acknowledge_sync;
