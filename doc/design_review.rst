@@ -258,3 +258,15 @@ Review of the design after layout
      - ``alarm`` (configurations popping 60 and 220 parked dequeues in each
        bank while the alarm rises, with every answer checked against the
        alarm)
+   * - R22
+     - With R20's mend the AHB slave's state register has no reset, and
+       the reset is a term of its next state. Synthesis takes it as an FSM
+       with no reset state and recodes it one-hot. From a power-up value
+       with no bit set the register never leaves that value, and every
+       transfer ends OKAY without effect.
+     - high
+     - The state register keeps the RTL's encoding through synthesis
+       (``fsm_encoding = "none"``), whose next state leaves every code for
+       ``SLAVE_IDLE`` or an ERROR state in reset.
+     - sign-off's gatesim check (the bench on the final netlist from random
+       starts) and rtl check (each register's next state against the RTL)

@@ -1,5 +1,5 @@
-Build f01 from the mended RTL (runs f01 and s20)
-================================================
+Build f01 from the mended RTL (runs f01, s20 to s22, f02)
+========================================================
 
 Build f01 lays out the RTL with the two defects of review findings R20 and
 R21 mended (``doc/design_review.rst``). It ran in a new clone with
@@ -168,5 +168,113 @@ the global route (``SPEF=global_route``, SS, nominal)::
 At the same stage d01 read setup +11.0 ps, hold +1.4 ps with 643 hold
 buffers, skew 80.5 ps and insertion 449.7 ps.
 
-The top's detailed route started at 14 threads. Its first pass left 7,568
-markers (c01 11,552, d01 12,754).
+The top's detailed route ran at 14 threads and ended clean after ten
+passes, in 12,463 s (3 h 28 min; c01 3 h 39 min, d01 5 h 49 min):
+
+.. list-table:: Markers after each pass of the top's detailed route
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - f01 (4f82621)
+     - 7,568
+     - 1,972
+     - 1,802
+     - 412
+     - 113
+     - 52
+     - 33
+     - 25
+     - 25
+     - 0
+
+The ECO stage took one round (631 s): 18 cells inserted, 7 resized, 86 nets
+routed again, no marker::
+
+   qcache before ECO at SS: setup WNS -16.0 ps, hold WNS 13.2 ps, shift setup WNS 4545.2 ps, shift hold WNS 19.4 ps
+   qcache before ECO at FF: setup WNS 298.4 ps, hold WNS 5.5 ps, shift setup WNS 4739.8 ps, shift hold WNS 2.6 ps
+   qcache after ECO at SS: setup WNS 11.6 ps, hold WNS 12.8 ps, shift setup WNS 4544.8 ps, shift hold WNS 19.3 ps
+   qcache after ECO at FF: setup WNS 298.5 ps, hold WNS 8.0 ps, shift setup WNS 4739.7 ps, shift hold WNS 5.5 ps
+   qcache after ECO, flat boundary: func at SS setup 75.9 ps, hold 32.2 ps; func at FF setup 285.5 ps, hold 18.8 ps; ...
+
+``make targets-qcache``, ``check-floorplan-qcache``, ``scan-shift-qcache``,
+``flat-timing-qcache``, ``four-state`` and ``four-state-final`` passed on
+this layout.
+
+.. image:: qcache_routed_f01.png
+
+Run s22 and the state encoding of the AHB slave
+-----------------------------------------------
+
+Run s22, ``signoff run signoff/qcache.toml --release -j 10`` on f01's top
+(17 min 52 s), failed::
+
+   FAIL  gatesim      10 of 20 items passed, 340 s
+         fail final/test=workload: fails from seed3: BENCH FAIL, after: MISMATCH cycle 2260 (2514130): CONFIG_STATUS reads 00 after a configuration
+         (the same for the other nine tests)
+   ERROR power        0 of 1 items passed: the workload test=workload fails on the final netlist
+   ERROR ir           0 of 1 items passed: the same
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 19 of 7858 registers' next states differ from the RTL: ahb_hreadyout, ahb_hresp, u_ahb.phase_address[10], ...
+   FAIL  record       15 of 19 items passed
+         fail wire_length_um: 3.2828e+05, recorded as 3.7355e+05 (within 7.47e+03)
+   figures: ... setup_slack_ns=0.011579 hold_slack_ns=0.008003 ...
+   SIGNOFF FAIL qcache (not signed off): 25 passed; failed: gatesim, rtl, power, ir, record
+
+Timing, DRC on its 165-window draw, LVS, routing, equivalence, bench,
+coverage and mutants passed. The cause is in the synthesis log: Yosys
+found ``u_ahb/state`` as an FSM with no reset state, since R20's mend gave
+it no reset and made the reset a term of its next state, and recoded it
+one-hot in five bits. From a power-up value with no bit set, the recoded
+register never leaves it, and the slave ends every transfer OKAY without
+starting it. Commit f77b08e keeps the RTL's encoding
+(``fsm_encoding = "none"``), whose next state sends every code to
+``SLAVE_IDLE`` or an ERROR state in reset (review finding R22). The record
+check's wire length is the top's row of ``runs/signoff.csv`` from release
+1.0; the row is renewed by ``signoff run --record`` once the top passes.
+
+The partition's RTL did not change, so its f01 layout and run s20 stand.
+The top is laid out again from f77b08e on f01's partition (build f02).
+
+Build f02: the top again, to global route
+-----------------------------------------
+
+In f01's folder at commit f77b08e, make's content stamps ran the top again
+from synthesis, on f01's partition views; the synthesis log now finds one
+FSM at the top, ``u_config/access_state``, which has a reset state. The
+stages through global route took 9 minutes at ten threads::
+
+   qcache: 15899 cells, 7 macros, 5540 scan flops, 4 other flops, 174 clock gates, SLVT 6.2%
+   qcache at global route: setup WNS 7.3 ps TNS 0.0 ps at SS, hold WNS 13.0 ps TNS 0.0 ps at FF, 604 hold buffers, 419 s
+   qcache: 0 slew and capacitance violations on routed estimates at SS
+
+Global route left no overflow (14.3% of the routing resource used). The
+clock-tree target script on ``5_1_grt.odb`` (``SPEF=global_route``, SS,
+nominal)::
+
+   PASS insertion core_clk: 460.0 ps at SS, at most 556
+   PASS skew core_clk: 83.2 ps at SS over 5446 sinks, at most 111
+   PASS insertion ahb_clk: 246.8 ps at SS, at most 556
+   PASS skew ahb_clk: 33.5 ps at SS over 105 sinks, at most 111
+
+As a trial, not a sign-off, ``signoff run --only rtl,gatesim,equiv -j 10``
+ran with a copy of ``signoff/qcache.toml`` outside the repository whose
+``odb`` is ``5_1_grt.odb``, so that the netlist written from the global
+route database stood for the final one::
+
+   PASS  equiv        6 of 6 items passed, 21 s
+   PASS  rtl          6 of 6 items passed, 52 s
+   PASS  gatesim      20 of 20 items passed, 146 s
+
+The same checks failed on f01's final netlist in s22. The top's detailed
+route, ECO stage, final stage and sign-off under the release bars are
+still to run on f02.

@@ -46,4 +46,11 @@ Changes after the freeze
      - review finding R20: the first transfer after ``ahb_rst_n`` ended OKAY
        without effect
 
-Both are laid out in build f01 (``f01_mended_rtl_build.rst``).
+   * - f77b08e
+     - the state register of ``ahb_slave`` keeps its encoding through
+       synthesis (``fsm_encoding = "none"``)
+     - review finding R22, from run s22: the recoded register stayed in an
+       illegal code from a random start
+
+The first two are laid out in build f01, the third in build f02
+(``f01_mended_rtl_build.rst``).

@@ -918,13 +918,14 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - 6e7585b (``qbank``), 10bb6c2 (``qcache``)
      - both
      - the mended RTL of R20 and R21 in a new clone: the partition to its
-       views, the top to global route, its detailed route started
-     - +38.3 (``qbank`` extracted), +11.0 (``qcache`` at global route)
+       views, the top to its final layout (detailed route clean after ten
+       passes, ECO of 18 cells)
+     - +38.3 (``qbank`` extracted), +11.6 (``qcache`` after its ECO)
      - 0
-     - +7.2 at FF (``qbank`` extracted), +8.1 at FF (``qcache`` at global
-       route)
+     - +7.2 at FF (``qbank`` extracted), +8.0 at FF (``qcache`` after its
+       ECO)
      - none
-     - no routing marker (``qbank``)
+     - no routing marker at either level
      - ``qbank`` 9,436 synthesized, 10,475 routed, 57.6%; ``qcache``
        15,927 synthesized, skew 68.1 and insertion 461.0 at global route,
        471 hold buffers
@@ -949,6 +950,32 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - passed
      - SIGNOFF PASS, 28 passed; the partition's rows of ``signoff.csv``
        renewed
+   * - s22
+     - 8756854
+     - ``qcache``
+     - ``signoff run --release -j 10`` on f01's top
+     - +11.6
+     - 0
+     - +8.0 at FF
+     - not judged
+     - passed
+     - SIGNOFF FAIL: gatesim (final netlist from the third random start),
+       rtl (19 registers of ``u_ahb``), power and IR (their workload run
+       fails the same way), record (wire length against release 1.0's
+       row); cause R22
+   * - f02
+     - f77b08e
+     - ``qcache``
+     - the top laid out again on f01's partition, with the AHB slave's
+       state encoding kept, to global route
+     - +7.3
+     - 0
+     - +13.0 at FF
+     - none
+     - not run
+     - 15,899 synthesized, 604 hold buffers; skew 83.2 and insertion 460.0
+       at SS on routed estimates; trial rtl, equiv and gatesim on the
+       global-route netlist passed
 
 Records
 -------

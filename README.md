@@ -115,10 +115,18 @@ still c01's.
   released. The partition `qbank` is signed off under the release bars in
   run s20: SIGNOFF PASS, setup +38.3 ps at SS, hold +7.2 ps at FF,
   46.32 mW at TT, no routing marker; `make targets-qbank` on f01 reads
-  skew 63.8 ps and insertion 273.4 ps at SS and 57.6% utilization. The top `qcache` reached global route with no overflow,
-  setup +11.0 ps at SS, hold +8.1 ps at FF, `core_clk` skew 68.1 ps and
-  insertion 461.0 ps at SS on routed estimates; its detailed route was
-  started. These figures are estimates on the fakeram models.
+  skew 63.8 ps and insertion 273.4 ps at SS and 57.6% utilization. The
+  top `qcache` routed clean after ten passes and its ECO stage left setup
+  +11.6 ps at SS and hold +8.0 ps at FF. These figures are estimates on
+  the fakeram models.
+- R22 (commit f77b08e): the top's sign-off on f01 (run s22) failed its
+  gate-level bench from a random start, with power and IR, and its
+  register check against the RTL. Synthesis had recoded the AHB slave's
+  state register, which R20's mend left without a reset, one-hot with no
+  reset state, and from a start with no bit set the slave never began a
+  transfer. Its encoding is now kept through synthesis. The partition is
+  unchanged and its sign-off stands; the top is being laid out again
+  (build f02).
 
 The flow on `main` also differs from release 1.0's in these ways, all of
 them in builds d01 and f01:
@@ -151,13 +159,14 @@ them in builds d01 and f01:
 - The top's ECO stage runs its second round when the first leaves boundary
   paths that it can mend under its 10 ps setup and 8 ps hold margins.
 
-Open on `main`: the top of f01 is to be routed, repaired by its ECO stage,
+Open on `main`: the top of f02 is to be routed, repaired by its ECO stage,
 finished and signed off under the release bars, with `make signoff`, the
-top's targets and flat timing, and the hand-off set made again from f01's
-layouts. Until then no layout of the mended RTL is signed off at the top,
-and release 1.0 stands with the two defects above. `signoff/pending` is
-empty. The design has no ECO patch or metal change: the mends are carried
-by a new layout from the mended RTL.
+top's targets and flat timing, the top's rows of `runs/signoff.csv`
+renewed, and the hand-off set made again. Until then no layout of the
+mended RTL is signed off at the top, and release 1.0 stands with the two
+defects above. `signoff/pending` is empty. The design has no ECO patch or
+metal change: the mends are carried by a new layout from the mended RTL
+(`runs/f01_mended_rtl_build.rst`).
 
 ## How the design got here
 
