@@ -251,7 +251,7 @@ Build f02: the top again, to global route
 In f01's folder at commit f77b08e, make's content stamps ran the top again
 from synthesis, on f01's partition views; the synthesis log now finds one
 FSM at the top, ``u_config/access_state``, which has a reset state. The
-stages through global route took 9 minutes at ten threads::
+stages through global route took 15 minutes at ten threads::
 
    qcache: 15899 cells, 7 macros, 5540 scan flops, 4 other flops, 174 clock gates, SLVT 6.2%
    qcache at global route: setup WNS 7.3 ps TNS 0.0 ps at SS, hold WNS 13.0 ps TNS 0.0 ps at FF, 604 hold buffers, 419 s
