@@ -15,7 +15,7 @@ OPENROAD_TOP_ROUTE := openroad -threads 14 -exit -no_init
 scan-qcache: build/qcache/5_scan.odb
 cts-qcache: build/qcache/5_cts.odb
 grt-qcache: build/qcache/5_1_grt.odb
-route-qcache: build/qcache/5_2_route.odb
+route-qcache: build/qcache/5_3_fix.odb
 eco-qcache: build/qcache/5_4_eco.odb
 final-qcache: build/qcache/6_final.odb build/qcache/6_final.gds
 
@@ -39,21 +39,28 @@ build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKE
 build/qcache/5_1_grt.odb: build/qcache/stamps/grt.md5
 	$(call run_stage,qcache,5_1_grt,SDC=$(QCACHE_SDC) STEP=global $(OPENROAD_TOP) flow/common/route.tcl)
 
-# Detailed route
-build/qcache/stamps/route.md5: build/qcache/5_1_grt.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/common/route.tcl FORCE
+# Detailed route, at most ten passes
+build/qcache/stamps/route.md5: build/qcache/5_1_grt.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/common/route.tcl \
+	flow/qcache/route_bound.tcl FORCE
 	$(stamp)
 build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
-	$(call run_stage,qcache,5_2_route,SDC=$(QCACHE_SDC) STEP=detailed $(OPENROAD_TOP_ROUTE) flow/common/route.tcl)
+	$(call run_stage,qcache,5_2_route,SDC=$(QCACHE_SDC) STEP=detailed ROUTE_SCRIPT=route.tcl $(OPENROAD_TOP_ROUTE) flow/qcache/route_bound.tcl)
+
+# Reroute the nets at the router's last markers
+build/qcache/stamps/route_fix.md5: build/qcache/5_2_route.odb $(QCACHE_CONFIG) flow/common/route_fix.tcl flow/qcache/route_bound.tcl FORCE
+	$(stamp)
+build/qcache/5_3_fix.odb: build/qcache/stamps/route_fix.md5
+	$(call run_stage,qcache,5_3_fix,ROUTE_SCRIPT=route_fix.tcl $(OPENROAD_TOP_ROUTE) flow/qcache/route_bound.tcl)
 
 # Timing repair on the routed top
-build/qcache/stamps/eco.md5: build/qcache/5_2_route.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \
+build/qcache/stamps/eco.md5: build/qcache/5_3_fix.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \
 	flow/common/eco.tcl flow/common/eco_shift.tcl constraints/qcache_shift.sdc flow/common/ports.tcl flow/common/hold_mend.tcl \
 	flow/common/clock_split.tcl flow/common/eco_views.tcl flow/common/clock_slews.tcl flow/qcache/global_connect.tcl \
 	flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py \
 	scripts/flat_timing.tcl scripts/sta_setup.tcl build/qbank/6_final.v build/qbank/6_final.spef FORCE
 	$(stamp)
 build/qcache/5_4_eco.odb: build/qcache/stamps/eco.md5
-	$(call run_stage,qcache,5_4_eco,SDC=$(QCACHE_SDC) $(OPENROAD_TOP) flow/common/eco.tcl)
+	$(call run_stage,qcache,5_4_eco,SDC=$(QCACHE_SDC) ECO_INPUT=5_3_fix.odb $(OPENROAD_TOP) flow/common/eco.tcl)
 
 # Fill, extraction and stream with the banks merged
 build/qcache/stamps/final.md5: build/qcache/5_4_eco.odb build/qbank/6_final.gds $(QCACHE_SDC) $(QCACHE_BACKEND) \

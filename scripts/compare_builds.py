@@ -17,7 +17,7 @@ STAGES = {
               "6_final.odb", "6_final.def", "6_final.v", "6_final.spef", "6_final.gds",
               "views/qbank.lef", "views/qbank_ss.lib", "views/qbank_tt.lib", "views/qbank_ff.lib", "views/qbank.v"],
     "qcache": ["1_yosys.v", "1_synth.v", "2_floorplan.odb", "3_pdn.odb", "4_place.odb", "4_place.def",
-               "5_scan.odb", "5_cts.odb", "5_1_grt.odb", "5_2_route.odb", "5_4_eco.odb",
+               "5_scan.odb", "5_cts.odb", "5_1_grt.odb", "5_2_route.odb", "5_3_fix.odb", "5_4_eco.odb",
                "6_final.odb", "6_final.def", "6_final.v", "6_final.spef", "6_final.gds"],
 }
 
