@@ -39,7 +39,8 @@ build/qbank/5_2_route.odb: build/qbank/stamps/route.md5
 	$(call run_stage,qbank,5_2_route,SDC=$(QBANK_SDC) STEP=detailed $(OPENROAD_ROUTE) flow/common/route.tcl)
 
 # Reroute the nets at the router's last markers
-build/qbank/stamps/route_fix.md5: build/qbank/5_2_route.odb flow/qbank/config.tcl flow/common/route_fix.tcl FORCE
+build/qbank/stamps/route_fix.md5: build/qbank/5_2_route.odb flow/qbank/config.tcl flow/common/route_fix.tcl \
+	flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py FORCE
 	$(stamp)
 build/qbank/5_3_fix.odb: build/qbank/stamps/route_fix.md5
 	$(call run_stage,qbank,5_3_fix,$(OPENROAD_ROUTE) flow/common/route_fix.tcl)

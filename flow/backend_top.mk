@@ -44,13 +44,14 @@ build/qcache/stamps/route.md5: build/qcache/5_1_grt.odb $(QCACHE_SDC) $(QCACHE_B
 	flow/qcache/route_bound.tcl FORCE
 	$(stamp)
 build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
-	$(call run_stage,qcache,5_2_route,SDC=$(QCACHE_SDC) STEP=detailed ROUTE_SCRIPT=route.tcl $(OPENROAD_TOP_ROUTE) flow/qcache/route_bound.tcl)
+	$(call run_stage,qcache,5_2_route,SDC=$(QCACHE_SDC) STEP=detailed $(OPENROAD_TOP_ROUTE) flow/qcache/route_bound.tcl)
 
 # Reroute the nets at the router's last markers
-build/qcache/stamps/route_fix.md5: build/qcache/5_2_route.odb $(QCACHE_CONFIG) flow/common/route_fix.tcl flow/qcache/route_bound.tcl FORCE
+build/qcache/stamps/route_fix.md5: build/qcache/5_2_route.odb $(QCACHE_CONFIG) flow/common/route_fix.tcl \
+	flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py FORCE
 	$(stamp)
 build/qcache/5_3_fix.odb: build/qcache/stamps/route_fix.md5
-	$(call run_stage,qcache,5_3_fix,ROUTE_SCRIPT=route_fix.tcl $(OPENROAD_TOP_ROUTE) flow/qcache/route_bound.tcl)
+	$(call run_stage,qcache,5_3_fix,$(OPENROAD_TOP_ROUTE) flow/common/route_fix.tcl)
 
 # Timing repair on the routed top
 build/qcache/stamps/eco.md5: build/qcache/5_3_fix.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \

@@ -1,5 +1,5 @@
-Build f01 from the mended RTL (runs f01, s20 to s22, f02)
-========================================================
+Build f01 from the mended RTL (runs f01, s20 to s23, f02, x02, x03)
+===================================================================
 
 Build f01 lays out the RTL with the two defects of review findings R20 and
 R21 mended (``doc/design_review.rst``). It ran in a new clone with
@@ -275,6 +275,91 @@ route database stood for the final one::
    PASS  rtl          6 of 6 items passed, 52 s
    PASS  gatesim      20 of 20 items passed, 146 s
 
-The same checks failed on f01's final netlist in s22. The top's detailed
-route, ECO stage, final stage and sign-off under the release bars are
-still to run on f02.
+The same checks failed on f01's final netlist in s22.
+
+f02's detailed route
+--------------------
+
+The top's detailed route of f02 ran at 14 threads from 19:49 UTC, with
+make's content stamps at commit b333ede. It came down to one marker at
+pass 7 and kept it through every later pass. The router logged its
+passes as::
+
+   [INFO DRT-0195] Start 7th stubborn tiles iteration.
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer          M3
+   Metal Spacing        1
+   [INFO DRT-0267] cpu time = 07:35:25, elapsed time = 00:40:49, ...
+   ...
+   [INFO DRT-0195] Start 18th guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0195] Start 19th stubborn tiles iteration.
+
+.. list-table:: Markers after each pass of the top's detailed route
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8 to 18
+   * - f02 (b333ede)
+     - 11,084
+     - 2,547
+     - 1,984
+     - 233
+     - 44
+     - 9
+     - 9
+     - 1
+     - 1 (passes 12 to 14 were not run)
+
+Passes 0 to 7 took 3 h 26 min, and each later pair of a stubborn and a
+guides pass took 14 to 17 min. The router only stops before its 64th pass
+when no marker is left, so the run was stopped at 00:19 UTC in pass 19,
+after 4 h 30 min, and wrote no database. The marker's net is not known,
+since the router writes its marker report only at the end. The router gave
+342,259 um of wire after pass 7, against 328,225 um at the end of f01's
+route.
+
+The router repeats exactly at a fixed thread count, so the same run would
+stop at the same marker. Commit 86b9c69 holds the top's router to ten
+passes (f01 ended clean after ten) and adds the partition's fix stage to
+the top, whose database (``5_3_fix.odb``) the ECO stage then reads.
+
+Runs x02 and x03 tried the fix stage at the top in a scratch clone, on
+f01's routed top, with a marker report written by hand that names two nets
+at one marker (``_04999_`` and ``_10438_``), at seven threads. In x02 the
+stage's plain ``detailed_route`` passed over the whole top again, and its
+first pass stood at 857 markers at 80% after about 20 minutes::
+
+   qcache: 1 markers after detailed route, on 2 nets
+   qcache: round 1, rerouting 2 nets
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 80% with 857 violations.
+
+x02 was stopped there. The fix stage now routes the nets at the markers
+with every other net held as fixed wiring, through the ECO stage's route
+script, and fails if a marker is left. In x03 it took 105 seconds::
+
+   qcache: 1 markers after detailed route, on 2 nets
+   qcache: rerouting 2 nets
+   qcache: pin access done after 58 s
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   qcache: released 20372 held nets, wrote .../5_3_fix.odb after 103 s
+   qcache: 0 routing markers left after 105 s
+
+On f01's partition, which has no marker, the new fix stage wrote a
+database with the same MD5 as f01's ``5_3_fix.odb``, so the partition's
+later stages stand. The partition's stages and the top's stages through
+global route are unchanged, so f02's global route stands.
+
+The top of f02 is to be routed again under the bound, then fixed, repaired
+by its ECO stage, finished and signed off under the release bars.

@@ -967,15 +967,52 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - f77b08e
      - ``qcache``
      - the top laid out again on f01's partition, with the AHB slave's
-       state encoding kept, to global route
+       state encoding kept, to global route; its detailed route (at
+       b333ede) stopped in pass 19, without a database
      - +7.3
      - 0
      - +13.0 at FF
      - none
-     - not run
+     - 1 router marker (M3 spacing) from pass 7 to pass 18
      - 15,899 synthesized, 604 hold buffers; skew 83.2 and insertion 460.0
        at SS on routed estimates; trial rtl, equiv and gatesim on the
        global-route netlist passed
+   * - s23
+     - b333ede
+     - ``qbank``
+     - ``make signoff-qbank targets-qbank scan-shift-qbank`` in f01's clone,
+       the partition's steps of ``make signoff``
+     - +38.3
+     - 0
+     - +7.2 at FF
+     - not judged
+     - passed
+     - SIGNOFF PASS, 28 passed (``lock`` not applicable in the clone);
+       targets passed; scan shift up to date from f01
+   * - x02
+     - 86b9c69
+     - ``qcache``
+     - fix stage trial in a scratch clone on f01's routed top, two nets at a
+       marker written by hand; plain ``detailed_route``, stopped in its
+       first pass
+     -
+     -
+     -
+     -
+     - 857 markers at 80% of the first pass
+     - the fix stage then changed to route only the marker nets
+   * - x03
+     - the commit after 86b9c69
+     - ``qcache``
+     - the same trial with the fix stage routing the two nets, every other
+       net held as fixed wiring
+     -
+     -
+     -
+     -
+     - 0 markers after three passes, 105 s
+     - on f01's partition the stage wrote a database with the same MD5 as
+       f01's
 
 Records
 -------

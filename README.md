@@ -162,7 +162,12 @@ them in builds d01 and f01:
 Open on `main`: the top of f02 is to be routed, repaired by its ECO stage,
 finished and signed off under the release bars, with `make signoff`, the
 top's targets and flat timing, the top's rows of `runs/signoff.csv`
-renewed, and the hand-off set made again. Until then no layout of the
+renewed, and the hand-off set made again. f02's first detailed route came
+down to one M3 spacing marker at pass 7 and kept it to pass 19, when it was
+stopped without a database. The top's router is now held to ten passes,
+and the fix stage, which routes the nets at the last markers again with
+every other net held as fixed wiring, runs at both levels (commit 86b9c69
+and the one after it); f02's stages through global route stand. Until the top is signed off no layout of the
 mended RTL is signed off at the top, and release 1.0 stands with the two
 defects above. `signoff/pending` is empty. The design has no ECO patch or
 metal change: the mends are carried by a new layout from the mended RTL
