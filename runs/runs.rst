@@ -1002,7 +1002,7 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - 857 markers at 80% of the first pass
      - the fix stage then changed to route only the marker nets
    * - x03
-     - the commit after 86b9c69
+     - 319da46
      - ``qcache``
      - the same trial with the fix stage routing the two nets, every other
        net held as fixed wiring
