@@ -7,12 +7,24 @@
 # stage reroutes the nets at such a marker.
 rename detailed_route detailed_route_unbounded
 proc detailed_route {args} {
+  # Keep a database after each pass
+  # A stage that is stopped can go on from the newest of these, named by
+  # ROUTE_RESUME on make's command line.
+  set passes $::build/route_passes/[clock format [clock seconds] -format %Y%m%d_%H%M%S -gmt 1]
+  file mkdir $passes
+  detailed_route_debug -snapshot_dir $passes
+  set_debug_level DRT snapshot 1
   detailed_route_unbounded {*}$args -droute_end_iter 10
 }
 
 rename read_db read_db_stage
 proc read_db {path} {
-  read_db_stage [string map {5_1_grt.odb 5_2_first.odb} $path]
+  set first [string map {5_1_grt.odb 5_2_first.odb} $path]
+  if {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) != ""} {
+    set first [file normalize $::env(ROUTE_RESUME)]
+    puts "qcache: going on from $first"
+  }
+  read_db_stage $first
 }
 
 source [file join [file dirname [info script]] .. common route.tcl]
