@@ -4,7 +4,14 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set level $::env(LEVEL)
 set build $root/build/$level
 source $root/flow/$level/config.tcl
-read_db $build/5_2_route.odb
+set round [expr {[info exists ::env(FIX_ROUND)] ? $::env(FIX_ROUND) : 1}]
+if {$round == 1} {
+  read_db $build/5_2_route.odb
+  set markers_report $build/reports/route_drc.rpt
+} else {
+  read_db $build/5_3_fix_round[expr {$round - 1}].odb
+  set markers_report $build/reports/route_fix_drc_round[expr {$round - 1}].rpt
+}
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -24,13 +31,25 @@ proc marker_nets {report} {
   }
   return [list $markers [lsort -unique $names]]
 }
-lassign [marker_nets $build/reports/route_drc.rpt] markers names
-puts "$design: $markers markers after detailed route, on [llength $names] nets"
+lassign [marker_nets $markers_report] markers names
+puts "$design: round $round, $markers markers, on [llength $names] nets"
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 if {$markers == 0} {
   write_db $build/5_3_fix.odb
   puts "$design: wrote $build/5_3_fix.odb"
   exit 0
+}
+
+# Add the markers of the routing as read back
+# Read back from its database, the top's routing shows markers that the
+# router did not report (build f03: 2,629 against 1,958 after the first two
+# passes). Their nets are routed again in the first round too.
+if {$round == 1 && [info exists ::env(FIX_CHECK_ROUTING)] && $::env(FIX_CHECK_ROUTING)} {
+  set check $build/reports/route_check_drc.rpt
+  drt::check_drc -output_file $check
+  lassign [marker_nets $check] checked checked_names
+  puts "$design: $checked markers in the routing as read back, on [llength $checked_names] nets"
+  set names [lsort -unique [concat $names $checked_names]]
 }
 
 # Unroute the nets at the markers
@@ -54,25 +73,35 @@ puts "$design: rerouting $unrouted nets"
 write_db $build/5_3_unrouted.odb
 
 # Route them with every other net held
-set report $build/reports/route_fix_drc.rpt
-file delete $report $build/5_3_fix.odb
+set output $build/5_3_fix_round$round.odb
+set report $build/reports/route_fix_drc_round$round.rpt
+file delete $report $output $build/5_3_fix.odb
 set ::env(ECO_ROUTE_IN) $build/5_3_unrouted.odb
-set ::env(ECO_ROUTE_OUT) $build/5_3_fix.odb
+set ::env(ECO_ROUTE_OUT) $output
 set ::env(ECO_ROUTE_DRC) $report
 if {[catch {exec openroad -threads [thread_count] -no_init -exit $root/flow/common/eco_route.tcl >@ stdout 2>@ stderr}]
-    || ![file isfile $build/5_3_fix.odb] || ![file isfile $report]} {
+    || ![file isfile $output] || ![file isfile $report]} {
   puts "$design: route fix failed in its detailed route"
-  file delete $build/5_3_fix.odb
+  file delete $output
   exit 1
 }
 file delete $build/5_3_unrouted.odb
 
-# Fail on any marker left
+# Route the nets of any marker left in another round
+# A marker against held wiring can stay through every pass (build f03: one
+# M3 short), and its nets are freed only in the next round.
 lassign [marker_nets $report] markers names
-puts "$design: $markers routing markers left after [expr {[clock seconds] - $start}] s"
-if {$markers > 0} {
-  file rename -force $build/5_3_fix.odb $build/5_3_fix_markers.odb
-  puts "$design: route fix failed, kept $build/5_3_fix_markers.odb"
+puts "$design: round $round, $markers routing markers left after [expr {[clock seconds] - $start}] s"
+if {$markers == 0} {
+  file copy -force $output $build/5_3_fix.odb
+  puts "$design: wrote $build/5_3_fix.odb"
+  exit 0
+}
+if {$round >= 3} {
+  puts "$design: route fix failed after $round rounds, kept $output"
   exit 1
 }
-puts "$design: wrote $build/5_3_fix.odb"
+set ::env(FIX_ROUND) [expr {$round + 1}]
+if {[catch {exec openroad -threads [thread_count] -no_init -exit [info script] >@ stdout 2>@ stderr}]} {
+  exit 1
+}

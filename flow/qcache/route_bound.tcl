@@ -1,10 +1,12 @@
 # Bounded detailed route
 # Run the common route script on the first passes' database, with the router
-# held to ten passes. On nets that are routed already the router's passes 0
-# to 2 only look for markers, and its repair passes follow. At the top a last
-# marker can stay through every later pass (build f02: one M3 spacing marker
-# from pass 7 to pass 19), and the router would go on to its 64th. The fix
-# stage reroutes the nets at such a marker.
+# held to six passes. On nets that are routed already the router's passes 0
+# to 2 only look for markers, and its repair passes follow. In build f03
+# passes 3 to 5 took the top from 2,629 markers to 19, in 38, 22 and 28
+# minutes. The later passes work on a few tiles, mostly on one thread, and a
+# last marker can stay through all of them (build f02: one M3 spacing marker
+# from pass 7 to pass 19). The fix stage reroutes the nets at the markers
+# left, with every other net held.
 rename detailed_route detailed_route_unbounded
 proc detailed_route {args} {
   # Keep a database after each pass
@@ -14,7 +16,7 @@ proc detailed_route {args} {
   file mkdir $passes
   detailed_route_debug -snapshot_dir $passes
   set_debug_level DRT snapshot 1
-  detailed_route_unbounded {*}$args -droute_end_iter 10
+  detailed_route_unbounded {*}$args -droute_end_iter 5
 }
 
 rename read_db read_db_stage
