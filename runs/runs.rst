@@ -1063,6 +1063,53 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      -
      - all five passed
 
+   * - f03
+     - 7eb535b
+     - ``qcache``
+     - bounded stage from ``5_2_first.odb``, ended by the out-of-memory
+       killer in pass 6 beside trial x05
+     -
+     -
+     -
+     -
+     - 2,629 markers read back, 195, 78 and 19 after passes 3 to 5
+     - databases kept after passes 0 to 5; no ``5_2_route.odb``
+   * - x05
+     - 7eb535b
+     - ``qcache``, ``qbank``
+     - trial ``drt::check_drc`` on the top after pass 5 and on the
+       partition's clean route
+     -
+     -
+     -
+     -
+     - top 386 markers on 151 nets (router 19); partition 155 (router 0)
+     - the check reads markers that the router does not count
+   * - x06
+     - 7eb535b
+     - ``qcache``
+     - trial fix stage of one round on the top after pass 5, with the
+       check's report
+     -
+     -
+     -
+     -
+     - 644, 242, then one M3 short from pass 19 to pass 41, stopped
+     - one round frees only the nets at the markers
+   * - x07
+     - a5dde5b
+     - ``qcache``
+     - trial fix stage in rounds on the same database
+     -
+     -
+     -
+     -
+     - round 1 one M4 short between two clock nets after 64 passes
+       (2,528 s); round 2 on those two nets one marker through pass 35,
+       stopped
+     - the nets near a stubborn marker must be freed too
+
+
 Records
 -------
 
@@ -1096,6 +1143,7 @@ Records
    d01_release_build
    f01_mended_rtl_build
    f03_reset_pin_outputs
+   f03_top_route_passes
    rtl_freeze
    bench_and_mutants
    target_scripts

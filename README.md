@@ -120,9 +120,11 @@ Each finding is in `doc/design_review.rst`, and its runs in
   `make targets-qbank` reads skew 63.8 ps and insertion 273.4 ps at SS and
   57.6% utilization. The top `qcache` reached global route with setup
   +12.6 ps at SS, hold +12.3 ps at FF and no overflow, and the first two
-  passes of its detailed route left 1,958 router markers (2,629 when read
-  back by the bounded stage, which was stopped before its repair passes).
-  These figures are estimates on the fakeram models.
+  passes of its detailed route left 1,958 router markers. Read back, the
+  bounded stage saw 2,629, and its passes 3 to 5 took them to 19 before the
+  router was ended by the host's out-of-memory killer in pass 6, with a
+  second session beside it (`runs/f03_top_route_passes.rst`). These figures
+  are estimates on the fakeram models.
 
 The flow on `main` also differs from release 1.0's in these ways, all of
 them in builds d01, f01 and f03 unless the item says otherwise:
@@ -154,20 +156,26 @@ them in builds d01, f01 and f03 unless the item says otherwise:
   buffer beside the pin where that is not enough.
 - The top's ECO stage runs its second round when the first leaves boundary
   paths that it can mend under its 10 ps setup and 8 ps hold margins.
-- The top's detailed route runs in two stages (commit 8627e23, build f03
-  only): its first two passes, which route every net from its guides,
-  write `5_2_first.odb`, and the bounded route of at most ten passes goes
-  on from it, followed by the fix stage, which routes the nets at any last
-  markers again with every other net held as fixed wiring. On the 2.0 GHz
-  host of f03 the partition's route took 1.7 times as long as in f01, and
-  a single route of the top would take about six hours by that ratio.
+- The top's detailed route runs in two stages (commits 8627e23 and
+  a5dde5b, build f03 only): its first two passes, which route every net
+  from its guides, write `5_2_first.odb`, and the bounded route goes on
+  from it to pass 5, writing its database after every pass. The fix stage
+  follows. It routes the nets at the markers again with every other net
+  held as fixed wiring, in up to three rounds, and at the top it adds the
+  nets of the markers that `drt::check_drc` finds in the routing as read
+  back. On the 2.0 GHz host of f03 the partition's route took 1.7 times as
+  long as in f01, and a single route of the top would take about six
+  hours by that ratio.
 
-Open on `main`: the top of f03 is to be routed from `5_2_first.odb` by its
-bounded stage and fix stage, repaired by its ECO stage, finished and signed
-off under the release bars, with the steps of `make signoff` for the top,
-its targets and flat timing, the top's rows of `runs/signoff.csv` renewed,
-and the hand-off set made again. Until then no layout of the mended RTL is
-signed off at the top, and release 1.0 stands with its defects.
+Open on `main`: the top of f03 is routed to pass 5 of its bounded stage
+(19 router markers), and the fix stage in rounds left one M4 short between
+two clock nets that freeing those two nets alone did not clear (trials x06
+and x07). A fix round that also frees the nets near such a marker comes
+next, then the top's ECO stage, final stage and sign-off under the release
+bars, with the steps of `make signoff` for the top, its targets and flat
+timing, the top's rows of `runs/signoff.csv` renewed, and the hand-off set
+made again. Until then no layout of the mended RTL is signed off at the
+top, and release 1.0 stands with its defects.
 `signoff/pending` is empty. The design has no ECO patch or metal change:
 the mends are carried by a new layout from the mended RTL.
 
