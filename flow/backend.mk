@@ -40,7 +40,7 @@ build/qbank/5_2_route.odb: build/qbank/stamps/route.md5
 
 # Reroute the nets at the router's last markers
 build/qbank/stamps/route_fix.md5: build/qbank/5_2_route.odb flow/qbank/config.tcl flow/common/route_fix.tcl \
-	flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py FORCE
+	flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py flow/common/near_nets.py FORCE
 	$(stamp)
 build/qbank/5_3_fix.odb: build/qbank/stamps/route_fix.md5
 	$(call run_stage,qbank,5_3_fix,$(OPENROAD_ROUTE) flow/common/route_fix.tcl)

@@ -10,12 +10,11 @@ OPENROAD_TOP := openroad -threads 10 -exit -no_init
 # 14 threads (run r27). Its result repeats only at the same thread count.
 OPENROAD_TOP_ROUTE := openroad -threads 14 -exit -no_init
 
-.PHONY: scan-qcache cts-qcache grt-qcache route-first-qcache route-qcache eco-qcache final-qcache signoff-qcache flat-timing-qcache
+.PHONY: scan-qcache cts-qcache grt-qcache route-qcache eco-qcache final-qcache signoff-qcache flat-timing-qcache
 
 scan-qcache: build/qcache/5_scan.odb
 cts-qcache: build/qcache/5_cts.odb
 grt-qcache: build/qcache/5_1_grt.odb
-route-first-qcache: build/qcache/5_2_first.odb
 route-qcache: build/qcache/5_3_fix.odb
 eco-qcache: build/qcache/5_4_eco.odb
 final-qcache: build/qcache/6_final.odb build/qcache/6_final.gds
@@ -40,15 +39,8 @@ build/qcache/stamps/grt.md5: build/qcache/5_cts.odb $(QCACHE_SDC) $(QCACHE_BACKE
 build/qcache/5_1_grt.odb: build/qcache/stamps/grt.md5
 	$(call run_stage,qcache,5_1_grt,SDC=$(QCACHE_SDC) STEP=global $(OPENROAD_TOP) flow/common/route.tcl)
 
-# Detailed route, its first passes in a stage of their own
-build/qcache/stamps/route_first.md5: build/qcache/5_1_grt.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/common/route.tcl \
-	flow/qcache/route_first.tcl FORCE
-	$(stamp)
-build/qcache/5_2_first.odb: build/qcache/stamps/route_first.md5
-	$(call run_stage,qcache,5_2_first,SDC=$(QCACHE_SDC) STEP=detailed $(OPENROAD_TOP_ROUTE) flow/qcache/route_first.tcl)
-
-# Detailed route, at most ten more passes
-build/qcache/stamps/route.md5: build/qcache/5_2_first.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/common/route.tcl \
+# Detailed route, at most six passes
+build/qcache/stamps/route.md5: build/qcache/5_1_grt.odb $(QCACHE_SDC) $(QCACHE_BACKEND) flow/common/route.tcl \
 	flow/qcache/route_bound.tcl FORCE
 	$(stamp)
 build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
@@ -56,7 +48,7 @@ build/qcache/5_2_route.odb: build/qcache/stamps/route.md5
 
 # Reroute the nets at the router's last markers
 build/qcache/stamps/route_fix.md5: build/qcache/5_2_route.odb $(QCACHE_CONFIG) flow/common/route_fix.tcl \
-	flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py FORCE
+	flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py flow/common/near_nets.py FORCE
 	$(stamp)
 build/qcache/5_3_fix.odb: build/qcache/stamps/route_fix.md5
 	$(call run_stage,qcache,5_3_fix,FIX_CHECK_ROUTING=1 $(OPENROAD_TOP_ROUTE) flow/common/route_fix.tcl)

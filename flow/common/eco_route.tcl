@@ -42,7 +42,13 @@ if {![file isfile $held_db] || ![file isfile $held_list]} {
 read_db $held_db
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -no_pin_access
+# A caller may bound the router's passes (ECO_ROUTE_PASSES); the router
+# otherwise runs until no marker is left or its 64th pass.
+set bound {}
+if {[info exists ::env(ECO_ROUTE_PASSES)] && $::env(ECO_ROUTE_PASSES) != ""} {
+  set bound [list -droute_end_iter [expr {$::env(ECO_ROUTE_PASSES) - 1}]]
+}
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -no_pin_access {*}$bound
 puts "$design: changed nets routed after [expr {[clock seconds] - $start}] s"
 
 # Release the held nets
