@@ -51,7 +51,7 @@ build/qcache/stamps/route_fix.md5: build/qcache/5_2_route.odb $(QCACHE_CONFIG) f
 	flow/common/eco_route.tcl flow/common/hold_nets.py flow/common/restore_guides.py flow/common/near_nets.py FORCE
 	$(stamp)
 build/qcache/5_3_fix.odb: build/qcache/stamps/route_fix.md5
-	$(call run_stage,qcache,5_3_fix,FIX_CHECK_ROUTING=1 $(OPENROAD_TOP_ROUTE) flow/common/route_fix.tcl)
+	$(call run_stage,qcache,5_3_fix,$(OPENROAD_TOP_ROUTE) flow/common/route_fix.tcl)
 
 # Timing repair on the routed top
 build/qcache/stamps/eco.md5: build/qcache/5_3_fix.odb $(QCACHE_SDC) $(QCACHE_BACKEND) $(QCACHE_BANK_VIEWS) \

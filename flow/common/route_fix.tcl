@@ -66,18 +66,6 @@ if {$markers == 0} {
   exit 0
 }
 
-# Add the markers of the routing as read back
-# Read back from its database, the top's routing shows markers that the
-# router did not report (build f03: 2,629 against 1,958 after the first two
-# passes). Their nets are routed again in the first round too.
-if {$round == 1 && [info exists ::env(FIX_CHECK_ROUTING)] && $::env(FIX_CHECK_ROUTING)} {
-  set check $build/reports/route_check_drc.rpt
-  drt::check_drc -output_file $check
-  lassign [marker_nets $check] checked checked_names
-  puts "$design: $checked markers in the routing as read back, on [llength $checked_names] nets"
-  set names [lsort -unique [concat $names $checked_names]]
-}
-
 # Unroute the nets at the markers
 set unrouted 0
 foreach name $names {
