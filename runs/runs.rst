@@ -1108,6 +1108,53 @@ the fakeram typical-only models, so every slack figure here is an estimate.
        (2,528 s); round 2 on those two nets one marker through pass 35,
        stopped
      - the nets near a stubborn marker must be freed too
+   * - f04
+     - effcbad (8326221 from the fix stage)
+     - both
+     - both levels built again with an empty ``build/``, the top routed in
+       one stage to pass 5, then its fix, ECO and final stages
+     - +38.3 (``qbank`` extracted), +4.0 (``qcache`` extracted)
+     - 0
+     - +7.2 at FF (``qbank`` extracted), +6.3 at FF (``qcache``
+       extracted)
+     - none
+     - ``qbank`` 0 routing markers; ``qcache`` 17 after pass 5, 0 after
+       the fix stage's first round and after the ECO
+     - ``qbank`` f03's figures; ``qcache`` 15,951 synthesized, 600 hold
+       buffers at global route, ECO 29 cells inserted and 18 resized
+   * - x08
+     - effcbad
+     - ``qbank``
+     - trial of the fix stage's second round on f04's clean partition
+       route, with two markers written by hand
+     -
+     -
+     -
+     -
+     - 79 nets within 1 um freed and rerouted, 0 markers after 354 s
+     - a report without a box stopped the script with exit status 1
+   * - s26
+     - effcbad
+     - ``qbank``
+     - ``signoff run --release -j 3`` on f04's partition
+     - +38.3
+     - 0
+     - +7.2 at FF
+     - not judged
+     - passed
+     - SIGNOFF PASS under the release bars, 29 passed, s24's figures
+   * - s27
+     - effcbad
+     - ``qbank``
+     - ``make signoff-qbank targets-qbank scan-shift-qbank`` and
+       ``signoff run --record`` on f04's partition
+     - +38.3
+     - 0
+     - +7.2 at FF
+     - not judged
+     - passed
+     - SIGNOFF PASS, 29 passed, and 28 passed with ``--record`` (rows
+       unchanged); targets and scan shift passed
 
 
 Records
@@ -1144,6 +1191,7 @@ Records
    f01_mended_rtl_build
    f03_reset_pin_outputs
    f03_top_route_passes
+   f04_clean_build
    rtl_freeze
    bench_and_mutants
    target_scripts
