@@ -2,8 +2,8 @@ Integration
 ===========
 
 The queue cache comes to chip integration as one hard block, ``qcache``, of
-328.32 x 246.24 um (run c01). You place it once in each mesh quadrant, with its
-north edge against the quadrant's mesh ring stop. Inside it the bank partition
+328.32 x 246.24 um (build f04). You place it once in each mesh quadrant, with
+its north edge against the quadrant's mesh ring stop. Inside it the bank partition
 ``qbank`` is placed four times, the two handle-table SRAMs stand on either side
 of a central spine, and the droop sensor sits at the die centre on a supply of
 its own. You integrate the top level only, and you can treat the banks, the
@@ -11,17 +11,21 @@ tables and the sensor as part of it. The block routes signals on M1 to M7 and
 carries its power meshes on M8 and M9, and no chip-level signal route may cross
 it. Its supplies come from C4 bumps on M9.
 
-This is release 1.0: commit d1f857d, built from committed files in a new
-clone with an empty ``build/`` (run c01). Both levels pass sign-off under the
-release bars with nothing open, the partition in sign-off run s16 and the top
-in sign-off run s17, both on c01's layouts; ``make signoff`` in that clone
-passed every step, flat timing across both levels included, and wrote the
-hand-off set that these notes describe. ``signoff/pending`` is empty.
-Figures in these notes name their run; where a section gives an earlier
-run's figure, the floorplan, pins and bumps are the same in c01, since its
-scripts place them.
-Figures that include the SRAMs are estimates, because the SRAM models are
-typical only.
+These notes describe build f04, built from committed files with an empty
+``build/`` by the RTL and flow of commit 8326221. Both levels pass sign-off
+under the release bars with nothing open, the partition in sign-off run s26
+and the top in sign-off run s29. The top's sign-off figures below come from
+run s28, its sign-off on the same layout with the figures recorded.
+``make signoff`` was not run on f04 as one command. Each of its steps was
+run on this build one at a time, and each passed, the partition's in run
+s27 and the top's in run s30, flat timing across both levels, the
+four-state checks and the hand-off included. ``signoff/pending`` is empty.
+Build f04 supersedes release 1.0 (commit d1f857d, run c01).
+
+Figures in these notes name their run. Where a section gives an earlier
+run's figure, the floorplan, pins and bumps are the same in f04, since its
+scripts place them. Figures that include the SRAMs are estimates, because
+the SRAM models are typical only.
 
 Hand-off set
 ------------
@@ -148,8 +152,8 @@ Floorplan and pins
 
 The outline follows from the partition's outline, fixed at RTL freeze
 (90.396 x 115.56 um). The macros stand as follows in run r17 and, placed by
-the same floorplan script, in release 1.0 (run c01). Coordinates are in um
-from the south-west corner of the die.
+the same floorplan script, in build f04. Coordinates are in um from the
+south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +192,7 @@ from the south-west corner of the die.
      - (152.172, 105.120) to (176.172, 141.120)
 
 The spine runs from x = 91.476 to 236.844 um between the west and east banks.
-The channel between the north and south banks is 10.82 um (runs r17 and c01).
+The channel between the north and south banks is 10.82 um (runs r17 and s30).
 
 The pins are placed by the flow's pin placer on M4 and M6 along the west edge
 and on M5 and M7 along the north and south edges, at least two tracks apart.
@@ -345,11 +349,11 @@ edge. They reach 2.76 um past it and land on two straps each. This is why
 ``VSS`` has 291 feed points against 306 on ``VDD``. Check these pads against
 your package's bump rules before you take the map over.
 
-This map belongs to the committed grid, on which release 1.0 (run c01) and
-the main build's top since run r27 are built. Layouts before run r25 (run
-r17 and earlier) had an earlier grid (M8 and M9 straps of 1.6 um every
-21.6 um, M7 every 10.8 um) and an earlier map of 39 ``VDD`` and 28 ``VSS``
-pads; the map above does not fit them.
+This map belongs to the committed grid, on which build f04, release 1.0
+(run c01) and the main build's top since run r27 are built. Layouts before
+run r25 (run r17 and earlier) had an earlier grid (M8 and M9 straps of
+1.6 um every 21.6 um, M7 every 10.8 um) and an earlier map of 39 ``VDD`` and
+28 ``VSS`` pads, which the map above does not fit.
 
 Static IR drop
 ^^^^^^^^^^^^^^
@@ -368,7 +372,7 @@ activity of the testbench's ``workload`` test.
      - Grid of run r17 (sign-off run s07)
      - Grid of run r25 (sign-off run s09b)
      - Committed grid, run r27 (sign-off run s10)
-     - Release 1.0, run c01 (sign-off runs s16 and s17)
+     - Build f04 (sign-off runs s26 and s28)
    * - ``VDD``, top
      - 2.0%
      - 4.94% (over), at ``u_bank1``
@@ -392,13 +396,13 @@ activity of the testbench's ``workload`` test.
      - 0.66% (sign-off run s04)
      - 0.66% (sign-off run s08)
      - unchanged, the partition's grid is the same
-     - 0.66% (``VSS`` 0.66%)
+     - 0.65% (``VSS`` 0.63%)
 
-Sign-off runs s10 and s17 judged the top routed on the committed grid
-(runs r27 and c01), with the banks at their own power; run g03 had estimated
-the same figures on r17's layout. The drop on ``VDD`` comes to 0.66% in the
-partition and 1.25% in the top, together 1.91% of the specification's 3%. The sign-off
-solver puts each bank's current into its M6 pins at the points nearest the
+Sign-off runs s10 and s28 judged the top routed on the committed grid
+(runs r27 and f04), with the banks at their own power. Run g03 had estimated
+the same figures on r17's layout. The drop on ``VDD`` comes to 0.65% in the
+partition and 1.25% in the top, together 1.90% of the specification's 3%.
+The sign-off solver puts each bank's current into its M6 pins at the points nearest the
 bank's centre, so its figure for a bank also counts the drop along those pins
 to the nearest stitch.
 
@@ -423,11 +427,11 @@ Clocks and resets
      - The fabric clock, asynchronous to ``core_clk``. It clocks the AHB
        slave only.
 
-The clock trees were measured on the final layouts of release 1.0 (run c01)
-by the project's clock-tree target script in ``make signoff``. Insertion
-runs from the clock port to the latest register, counted into each bank
-through its view, and skew is between any two register or macro clock pins
-of the level.
+The clock trees were measured on the final layouts of build f04 by the
+project's clock-tree target script, a step of ``make signoff`` (runs s27 and
+s30). Insertion runs from the clock port to the latest register, counted
+into each bank through its view, and skew is between any two register or
+macro clock pins of the level.
 
 .. list-table::
    :header-rows: 1
@@ -439,35 +443,36 @@ of the level.
      - Skew at FF
      - Sinks
    * - ``core_clk``, top
-     - 531.2 ps
-     - 326.1 ps
-     - 98.5 ps
-     - 66.3 ps
+     - 457.3 ps
+     - 282.1 ps
+     - 105.8 ps
+     - 79.4 ps
      - 5,446
    * - ``ahb_clk``, top
-     - 215.4 ps
-     - 125.7 ps
-     - 25.7 ps
-     - 14.1 ps
-     - 109
+     - 222.8 ps
+     - 126.6 ps
+     - 41.7 ps
+     - 25.1 ps
+     - 105
    * - ``core_clk`` within ``qbank``
-     - 253.5 ps
-     - 147.5 ps
-     - 52.0 ps
-     - 33.4 ps
+     - 273.4 ps
+     - 158.4 ps
+     - 63.8 ps
+     - 38.2 ps
      - 3,217
 
 The specification allows 111 ps of skew, 556 ps of insertion at the top and
 333 ps within the partition. The top's flow delays the early branches of the
-``core_clk`` register tree to balance them with the banks' registers behind
-their views, and that sets the top's insertion close to its limit.
+``core_clk`` register tree to balance them with the banks' registers, which
+the partition's view at SS puts 250.1 ps after the bank pin (run s30). The
+banks' registers are the latest sinks, and they set the top's insertion.
 
 The port budgets count from the mean clock arrival at the block's own
 registers, not from the clock pin. At the top the reference register of the
 ``core_clk`` budgets, the mean arrival at the top's port registers, lies
-467.4 ps after the port edge at SS (sign-off run s17). Clock the registers on your side of each port at that same
-moment, which means you balance your tree to the block's insertion delay
-rather than to its clock pin.
+385.4 ps after the port edge at SS (sign-off run s28). Clock the registers on
+your side of each port at that same moment, which means you balance your
+tree to the block's insertion delay rather than to its clock pin.
 
 Each reset is active low, asserts asynchronously and releases through a
 synchronizer in its own domain, so you need no reset synchronizer outside the
@@ -557,12 +562,13 @@ The partition's ports are budgeted once for all four placements, with 60% of
 the period outside the partition (667 ps) and 40% inside (444 ps), both from
 the mean clock arrival at the bank's registers, with a BUFx4_ASAP7_75t_R
 driver and 5 fF load. Flat timing across both levels on the final layouts of
-release 1.0 (run c01) meets them at every copy in both modes at SS and FF.
-The top's ECO stage judges the same boundaries by the same script and mends
-them: the banks' ``scan_in[7]`` nets, over 100 um of M3 from the port
-buffers at the die's lower edge, each carry a BUFx12f repeater halfway, and
-the hold paths out of the banks that flat timing reads under 8 ps have a
-delay cell before the top's register.
+build f04 meets them at every copy in both modes at SS and FF (run s30).
+The top's global route gives each bank input over 50 ps of slew a stronger
+driver, and a buffer beside the pin where that is not enough (186 drivers
+and 53 buffers in build f04). The top's ECO stage judges the boundaries by
+the same script as flat timing and mends any path under 10 ps of setup or
+8 ps of hold. In build f04 it found none, and no bank input over 60 ps of
+slew at SS.
 
 .. list-table::
    :header-rows: 1
@@ -571,11 +577,11 @@ delay cell before the top's register.
      - Worst boundary setup
      - Worst boundary hold
    * - ``func``
-     - +13.4 ps, into ``u_bank2`` at SS (run c01)
-     - +4.3 ps, out of ``u_bank0`` at FF; +12.5 ps at SS (run c01)
+     - +104.7 ps, out of ``u_bank0`` at SS (run s30)
+     - +28.5 ps, into ``u_bank2`` at FF, and +72.8 ps at SS (run s30)
    * - ``shift``
-     - +8,821.2 ps, into ``u_bank3`` at SS (run c01)
-     - +49.8 ps, out of ``u_bank1`` at FF (run c01)
+     - +8,929.1 ps, into ``u_bank3`` at SS (run s30)
+     - +40.5 ps, into ``u_bank0`` at FF (run s30)
 
 Test
 ----
@@ -596,15 +602,15 @@ gives in section Clocks and resets.
    * - top chains 0 to 14
      - ``scan_in[14:0]``, ``scan_out[14:0]``
      - ``core_clk``
-     - 363, and 355 in chain 9 (run c01)
+     - 363, and 355 in chain 9 (build f04)
    * - top chain 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``ahb_clk``
-     - 107 (run c01)
+     - 103 (build f04)
    * - bank ``b``, chains 0 to 7
      - ``scan_in[16 + 8b + 7 : 16 + 8b]``, ``scan_out`` alike
      - ``core_clk``
-     - 401 (run c01)
+     - 401 (build f04)
 
 The specification's limit is 600 flops a chain, and no chain mixes the two
 clock domains.
@@ -631,13 +637,13 @@ unknown after reset. You must not read ``scan_out`` while ``test_mode`` is 0.
 With ``test_mode`` and ``scan_en`` at 1, every bit is known once its chain has
 shifted known data for the chain's length, at most 600 cycles. The
 four-state check that ``make signoff`` runs on the final netlists holds this
-rule, and passes on those of release 1.0 (run c01).
+rule, and passes on those of build f04 (run s30).
 
 While ``test_mode`` is 1, the reset pins reach the flops directly, past the
 reset synchronizers, so the tester controls every reset and must hold it
 steady through the shift. Clock gates are opened by ``scan_en``. A shift
 simulation of every chain through both levels' final netlists
-(``make scan-shift-qcache``) passed on all 48 chains in run c01.
+(``make scan-shift-qcache``) passed on all 48 chains in run s30.
 
 Droop sensor
 ------------
@@ -685,16 +691,16 @@ slack at FF, and the paths from its outputs +665.4 ps of setup at SS and
 +95.8 ps of hold at FF. The output arcs, with their loads in the layout, read
 196.0 to 204.2 ps at SS. The banks stop issuing operations 2.82 cycles after
 the alarm output changes (the testbench's ``alarm`` test in sign-off run
-s17), within the specification's 4 cycles.
+s28), within the specification's 4 cycles.
 
 ``VDD_SNS`` rises from its bump through a stack of its own to the sensor's M6
 pins. It must connect exactly the sensor's ``VDD_SNS`` pin and its own port,
 and every shape of it must lie over the sensor and its halo. On the final
-layout of release 1.0 (run c01) the net connects ``u_sensor/VDD_SNS`` and
-the port alone,
-with 86 shapes, none outside the sensor and its halo. The sensor is taken as a
-1 mW load. If the power team delivers views of its own, compare them with
-these before you replace them, because the block is timed to these figures.
+layout of build f04 the net connects ``u_sensor/VDD_SNS`` and the port
+alone, with 86 shapes, none outside the sensor and its halo (run s30). The
+sensor is taken as a 1 mW load. If the power team delivers views of its own,
+compare them with these before you replace them, because the block is timed
+to these figures.
 
 Power
 -----
@@ -714,17 +720,17 @@ to 9,235.7 ns of the simulation, in every sign-off run of both levels.
      - Run
      - Counted
    * - ``qbank``, each copy
-     - 46.31 mW
-     - sign-off run s16, on the layout of release 1.0 (run c01)
+     - 46.32 mW
+     - sign-off run s26, on the layout of build f04
      - The bank's cells and its 7 SRAMs
    * - ``qcache``, top alone
      - 20.9 mW
      - sign-off run s05, on the layout of run r14
      - The top's own cells and macros, without the banks
    * - ``qcache`` with its four banks
-     - 206.9 mW
-     - sign-off run s17, on the layout of release 1.0 (run c01)
-     - The top and each bank at its own 46.31 mW
+     - 206.98 mW
+     - sign-off run s28, on the layout of build f04
+     - The top and each bank at its own 46.32 mW
 
 All three are estimates, because they rest on the typical-only SRAM models.
 Power at other workloads and dynamic IR drop have not been measured.
@@ -743,27 +749,20 @@ checks judge is open on the layouts named above.
 Other limits that you should know:
 
 * Sign-off's DRC of the top ran on a sample of the die's windows (165 of
-  825, sign-off run s17). LVS and the routing check passed.
-* A clean build of release 1.0 does not repeat another exactly. Its
-  partition's tree stage orders the SRAMs by their handles' addresses, which
-  change from run to run, so their clock buffers take other names and the
-  layout after them differs: release 1.0 (run c01) differs from the main
-  build, signed off in runs s12 and s15, from the partition's tree stage on.
-  The hand-off set is c01's. The flow of release 1.0.1 orders them by name,
-  and three of its clean builds of the partition gave the same stage
-  outputs (runs x01, c02 and c03).
-* Five bank inputs reach their pins with more than 60 ps of slew at SS, the
-  slew at which the partition's views are taken: ``scan_in[7]`` of
-  ``u_bank0`` to ``u_bank3`` at 70.1, 83.7, 80.2 and 66.3 ps, and
-  ``u_bank3/req_entry[13]`` at 62.2 ps (a scratch OpenROAD session on c01's
-  final layout and parasitics). Flat timing passes their paths (run c01).
+  825, sign-off run s28). LVS and the routing check passed.
+* A clean build of release 1.0 does not repeat another exactly, because
+  its partition's tree stage orders the SRAMs by their handles' addresses,
+  which change from run to run. The flow on ``main`` orders them by name,
+  and four clean builds of the partition gave the same stage outputs (runs
+  x01, c02, c03 and d01). The hand-off set of release 1.0 (run c01) is
+  superseded by f04's.
 * The partitions' timing views hold each input's setup and hold as one
   number at an ideal slew at the pin (so does the top's Liberty in the
   hand-off set, which ``write_timing_model`` writes the same way). Drive the
   top's inputs with a buffer close to the pin: in run r25 a bank input at
   291 ps of slew read 88 ps slower inside the bank than its view said.
 * The sensor's Liberty starts its load index at 2.88 fF, so a lightly loaded
-  code bit reads a clock to output of 196.0 ps at SS (run c01), extrapolated below the
-  table, against the 200 ps of the power team's figure.
+  code bit reads a clock to output of 196.0 ps at SS (run c01), extrapolated
+  below the table, against the 200 ps of the power team's figure.
 * Each level's three SPEF files are one extraction, because the ASAP7
   platform has one RC corner.

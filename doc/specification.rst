@@ -847,7 +847,7 @@ the sensor and its 5 um halo, where its stack rises to the bump.
 
 The top's grid is sized for the banks' current. A bank draws 46.3 mW in the
 workload run of its sign-off, 66 mA on ``VDD`` over 10,446 um2 (6.3 uA/um2),
-and the four draw nine tenths of the top's 206 mW. M8 and M9 carry no signal,
+and the four draw nine tenths of the top's 207 mW. M8 and M9 carry no signal,
 so they are meshes of the widest straps that the deck allows.
 
 .. list-table:: Top power grid
@@ -1036,9 +1036,10 @@ Main figures
 ------------
 
 The figures below are derived from this plan. The last column gives what
-release 1.0 measured (commit d1f857d: the clean build of run c01 and its
-sign-off runs s16 and s17, in the run records); figures through the SRAMs
-are estimates on their typical-only models.
+build f04 measured, the clean build of commit 8326221, with its sign-off
+runs s26 and s28 and the steps of ``make signoff`` in runs s27 and s30 (see
+the run records). Figures through the SRAMs are estimates on their
+typical-only models.
 
 .. list-table::
    :header-rows: 1
@@ -1050,15 +1051,15 @@ are estimates on their typical-only models.
    * - latency without contention
      - 15 cycles
      - 12 cycles
-     - 12 cycles (the ``workload`` test, sign-off run s17)
+     - 12 cycles (the ``workload`` test, sign-off run s28)
    * - throughput
      - 2,000 operations per 1,000 cycles
      - 2,000
-     - 2,000 (the ``workload`` test, sign-off run s17)
+     - 2,000 (the ``workload`` test, sign-off run s28)
    * - alarm to refused issue
      - 4 cycles
      - 2.82 cycles
-     - 2.82 cycles (the ``alarm`` test, sign-off run s17)
+     - 2.82 cycles (the ``alarm`` test, sign-off run s28)
    * - response buffer entries to stream
      - 12 to 22 entries
      - 6, leaving 14 for backpressure at 20
@@ -1071,25 +1072,25 @@ are estimates on their typical-only models.
    * - die
      - about 4:3
      - 360 x 270 um
-     - 328.32 x 246.24 um, 1.333 (run c01)
+     - 328.32 x 246.24 um, 1.333 (run s30)
    * - partition utilization
      - 56%
      - width about 122 um (estimate)
-     - 90.396 x 115.56 um; 56.0% placed in run r13, 57.5% routed
-       (run c01)
+     - 90.396 x 115.56 um, 56.0% placed in run r13, 57.6% routed
+       (run s27)
    * - static IR drop on ``VDD``
      - 3%
      - 1.0% partition and 2.0% top
-     - 0.66% partition (sign-off run s16) and 1.25% top (``VSS``
-       1.48%, sign-off run s17)
+     - 0.65% partition (sign-off run s26) and 1.25% top (``VSS``
+       1.48%, sign-off run s28)
    * - static IR drop on ``VDD_SNS``
      - 2%
      - 9.8 ohm from bump to sensor
-     - 0.04% (sign-off run s17)
+     - 0.04% (sign-off run s28)
    * - scan chain length
      - 600 flops
      - 48 chains
-     - 48 chains, the longest 401 flops (run c01)
+     - 48 chains, the longest 401 flops (build f04)
 
 ``make targets-qbank`` and ``make targets-qcache`` measure the floorplan, SLVT,
 sensor supply and clock tree targets that the sign-off command does not judge

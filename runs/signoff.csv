@@ -22,16 +22,16 @@ qcache,bench_latency_cycles,12
 qcache,bench_ops_per_kcycle,2000
 qcache,bench_window_end_ns,9235.7
 qcache,bench_window_start_ns,7011.7
-qcache,cell_area_um2,3787.81
+qcache,cell_area_um2,3682.76
 qcache,core_area_um2,78904.6
 qcache,die_area_um2,80845.5
-qcache,excepted_endpoints,806
-qcache,exceptions,18
-qcache,hold_slack_ns,0.008295
-qcache,max_delays_ns,11.111
+qcache,excepted_endpoints,798
+qcache,exceptions,20
+qcache,hold_slack_ns,0.008149
+qcache,max_delays_ns,24.722
 qcache,period_ns,1.111
-qcache,power_mw,206.904
-qcache,setup_slack_ns,0.00875
-qcache,synth_cells,15926
-qcache,timed_endpoints,24113
-qcache,wire_length_um,373546
+qcache,power_mw,206.978
+qcache,setup_slack_ns,0.00403
+qcache,synth_cells,15951
+qcache,timed_endpoints,24096
+qcache,wire_length_um,336704
