@@ -126,9 +126,9 @@ gets its files, and the manifest records each level's verdict.
        tree has changes), the run, and notes on the parasitics, the verdicts
        and the SRAM estimates
 
-On the final layouts of release 1.0 (run c01) the flat netlist holds 62,403
-leaf cells, which is 20,915 of the top and 10,372 in each bank copy, macros
-included (``make handoff`` in c01's ``make signoff``).
+On the final layouts of build f04 the flat netlist holds 61,942 leaf
+cells, which is 20,014 of the top and 10,482 in each bank copy, macros
+included (``make handoff`` in run s30).
 
 The block's own timing models are for placing it in the SoC. For sign-off of
 the SoC you time the block flat, from its netlists, parasitics and
@@ -685,11 +685,11 @@ AHB-Lite slave).
      -
 
 The hand-off script times the sensor's interface in the top against this
-Liberty. On the final layout of release 1.0 (run c01) the paths into the
-sensor's inputs have +548.1 ps of setup slack at SS and +12.2 ps of hold
-slack at FF, and the paths from its outputs +665.4 ps of setup at SS and
-+95.8 ps of hold at FF. The output arcs, with their loads in the layout, read
-196.0 to 204.2 ps at SS. The banks stop issuing operations 2.82 cycles after
+Liberty. On the final layout of build f04 (run s30) the paths into the
+sensor's inputs have +560.5 ps of setup slack at SS and +8.5 ps of hold
+slack at FF, and the paths from its outputs +667.2 ps of setup at SS and
++100.4 ps of hold at FF. The output arcs, with their loads in the layout, read
+196.1 to 205.9 ps at SS. The banks stop issuing operations 2.82 cycles after
 the alarm output changes (the testbench's ``alarm`` test in sign-off run
 s28), within the specification's 4 cycles.
 
@@ -762,7 +762,7 @@ Other limits that you should know:
   top's inputs with a buffer close to the pin: in run r25 a bank input at
   291 ps of slew read 88 ps slower inside the bank than its view said.
 * The sensor's Liberty starts its load index at 2.88 fF, so a lightly loaded
-  code bit reads a clock to output of 196.0 ps at SS (run c01), extrapolated
+  code bit reads a clock to output of 196.1 ps at SS (run s30), extrapolated
   below the table, against the 200 ps of the power team's figure.
 * Each level's three SPEF files are one extraction, because the ASAP7
   platform has one RC corner.

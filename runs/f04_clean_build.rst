@@ -142,3 +142,61 @@ the banks merged at 05:25 UTC::
 
 The whole build, from an empty ``build/`` to the top's GDS, took 3 h 51 min
 on this host (01:34 to 05:25 UTC).
+
+Sign-off of the top
+-------------------
+
+Run s28, ``signoff run signoff/qcache.toml --record -j 10``, gave SIGNOFF
+PASS with 29 passed and wrote the top's rows of ``runs/signoff.csv``, which
+held release 1.0's (wire length 373,546 um there, 336,704 um here). Run
+s29, the same under the release bars (``--release -j 8``), gave the same
+figures::
+
+   figures: ... synth_cells=15951 ... wire_length_um=3.367e+05 power_mw=206.98
+            period_ns=1.111 setup_slack_ns=0.00403 hold_slack_ns=0.008149 ...
+   SIGNOFF PASS qcache: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: The top's sign-off figures, release 1.0 against f04
+   :header-rows: 1
+
+   * - Figure
+     - c01 (s17)
+     - f04 (s29)
+   * - setup WNS at SS, ``func``
+     - +8.8 ps
+     - +4.0 ps
+   * - hold WNS at FF
+     - +8.3 ps
+     - +8.1 ps
+   * - synthesized cells
+     - 15,926
+     - 15,951
+   * - wire length
+     - 373,546 um
+     - 336,704 um
+   * - power at TT, ``workload``
+     - 206.9 mW
+     - 206.98 mW
+   * - IR drop ``VDD``, ``VSS``
+     - 1.25%, 1.48%
+     - 1.25%, 1.48%
+
+The setup margin at SS is thin (+4.0 ps, the ECO's own reading too). The
+DRC deck ran on 165 of the die's 825 windows, as in s17; the other windows
+were not checked.
+
+Run s30 took the top's steps of ``make signoff`` one at a time on this
+build. Each passed::
+
+   targets qcache: PASS                 (skew core_clk 105.8 ps, insertion 457.3 ps at SS, at most 111 and 556)
+   check_floorplan: qcache PASS
+   scan_shift: PASS, 48 chains
+   flat timing: func at SS worst boundary setup 104.7 ps (out u_bank0 at SS), hold 72.8 ps (out u_bank0 at SS)
+   flat timing: func at FF worst boundary setup 277.4 ps (out u_bank0 at FF), hold 28.5 ps (into u_bank2 at FF)
+   flat timing: shift at SS worst boundary setup 8929.1 ps (into u_bank3 at SS), hold 130.5 ps (into u_bank0 at SS)
+   flat timing: shift at FF worst boundary setup 9403.3 ps (into u_bank3 at FF), hold 40.5 ps (into u_bank0 at FF)
+   four_state: 6 functional outputs after reset and 48 scan outputs in test mode, 13718 samples, 0 unknown
+   four_state: PASS                     (RTL, then the final netlists of both levels)
+
+The clock skew of ``core_clk`` at SS, 105.8 ps against the 111 ps limit, is
+the closest target (98.5 ps in c01).
