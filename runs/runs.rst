@@ -1155,6 +1155,39 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - passed
      - SIGNOFF PASS, 29 passed, and 28 passed with ``--record`` (rows
        unchanged); targets and scan shift passed
+   * - s28
+     - 8326221
+     - ``qcache``
+     - ``signoff run --record -j 10`` on f04's top
+     - +4.0
+     - 0
+     - +8.1 at FF
+     - not judged
+     - passed
+     - SIGNOFF PASS, 29 passed; the top's rows of ``signoff.csv`` renewed
+   * - s29
+     - 8326221
+     - ``qcache``
+     - ``signoff run --release -j 8`` on f04's top
+     - +4.0
+     - 0
+     - +8.1 at FF
+     - not judged
+     - passed
+     - SIGNOFF PASS under the release bars, 30 passed, s28's figures
+   * - s30
+     - 8326221
+     - ``qcache``
+     - the top's steps of ``make signoff`` on f04, one at a time, and
+       ``make handoff``
+     - +4.0
+     - 0
+     - +8.1 at FF
+     - not judged
+     - passed
+     - targets, floorplan check, scan shift (48 chains), flat timing in
+       both modes, four-state on RTL and final netlists, sign-off (30
+       passed) and hand-off passed
 
 
 Records
