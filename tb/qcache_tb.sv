@@ -2080,6 +2080,25 @@ module qcache_tb;
 
     ahb_back_to_back();
     header_error_saturation();
+    core_reset_clears_error_log();
+  endtask
+
+  // A core reset with a header parity error counted and logged returns
+  // HEADER_ERRORS and HEADER_ERROR_LOG to their reset value 0
+  task automatic core_reset_clears_error_log();
+    note("core reset with a header parity error counted and logged");
+    send_header_error(1, 2);
+    drain(40, "header parity before core reset");
+    wait_cycles(20);
+    ahb_check(HEADER_ERRORS);
+    ahb_check(HEADER_ERROR_LOG);
+    if (model.header_errors == 0 || model.header_error_log == '0) begin
+      fail("no header parity error counted and logged before the core reset");
+    end
+    pulse_core_reset(0.3 * core_period_ns);
+    wait_clear();
+    check_cleared();
+    setup_after_reset();
   endtask
 
   // Check the results of a back-to-back sequence against the model
