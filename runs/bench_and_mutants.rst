@@ -324,6 +324,49 @@ then gave:
 
 The top's mutants were not run again with this bench.
 
+Lost reset of the header error log (m05, s31)
+---------------------------------------------
+
+Removing the reset of ``error_log`` in ``config_block.sv`` (its line 381,
+``error_log <= '0;`` replaced by an empty statement) left every run of the
+bench passing. No run had a header parity error logged when a core reset
+came: the log starts at zero in Verilator, and ``check_cleared`` read it
+only after core resets in the ``resets`` run, where it was still zero.
+
+The ``errors`` run now ends with the task ``core_reset_clears_error_log``.
+It sends one header parity error on port 1, reads ``HEADER_ERRORS`` and
+``HEADER_ERROR_LOG`` back, fails unless the model holds both nonzero, pulses
+``core_rst_n`` and, once the clear has finished, runs ``check_cleared``,
+which reads both registers against their reset value 0.
+
+Run m05 built the bench with Verilator's command from ``signoff``'s bench
+check on a copy of the RTL with that line removed, and ran ``+test=errors``
+(commit e005c9e's bench, then commit 723f142's):
+
+::
+
+   e005c9e: errors: 0 mismatches
+            BENCH PASS
+   723f142: MISMATCH cycle 45358 (50439130): register 8010 reads 80d422c1, expected 00000000
+            errors: 1 mismatches
+            BENCH FAIL
+
+Run s31 (commit 723f142, unchanged RTL) gave:
+
+::
+
+   signoff run signoff/qcache.toml --only lock,design,bench,mutants,coverage
+   PASS  bench        14 of 14 items passed, 65 s
+   PASS  coverage     5 of 5 items passed, 74 s
+   PASS  mutants      2 of 2 items passed, 124 s
+   pass lines: 100 % (at least 90), 578 of 578 covered
+   pass branches: 100 % (at least 90), 254 of 254 covered
+   pass all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+   pass control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+The ten runs took 4.0 s of simulation in s31. Only the ``errors`` run was
+made on the mutated copy; the other nine were not run on it.
+
 Four-state simulation
 ---------------------
 
@@ -374,8 +417,10 @@ Protocol models
 findings R18 and R19 of the Design review, and each of 11 deliberately broken
 copies produced a counterexample.
 
-Not run
--------
+Later runs
+----------
 
-Gate-level simulation, the top's mutants with the bench of m04, and the
-four-state run against a routed netlist, which does not exist yet.
+The top's mutants and coverage run in every landing test (``make test``),
+last in run s31 above. Gate-level simulation is ``signoff``'s gatesim check,
+which passed in the top's release run s29. The four-state run on the final
+netlists of both levels passed in run s30 (record of build f04).

@@ -1188,6 +1188,29 @@ the fakeram typical-only models, so every slack figure here is an estimate.
      - targets, floorplan check, scan shift (48 chains), flat timing in
        both modes, four-state on RTL and final netlists, sign-off (30
        passed) and hand-off passed
+   * - m05
+     - e005c9e, 723f142
+     - ``qcache``
+     - bench ``errors`` run on a copy of the RTL without the reset of the
+       header error log, with each commit's bench
+     -
+     -
+     -
+     -
+     -
+     - e005c9e's bench passed it; 723f142's failed on ``HEADER_ERROR_LOG``
+       after a core reset
+   * - s31
+     - 723f142
+     - ``qcache``
+     - ``signoff run --only lock,design,bench,mutants,coverage``
+     -
+     -
+     -
+     -
+     -
+     - 5 passed; mutants 30 of 30, 20 of 20 in control; lines 578 of 578,
+       branches 254 of 254
 
 
 Records

@@ -57,7 +57,7 @@ slack, power and IR figure in the table is an estimate.
 | SLVT share | at most 25% per level | 5.4% (`qbank`), 2.2% (`qcache`) | s27, s30 |
 | Clock skew, insertion at SS | skew 111 ps, insertion 333 ps partition and 556 ps top | `qbank` 63.8 ps and 273.4 ps, `qcache` `core_clk` 105.8 ps and 457.3 ps, `ahb_clk` 41.7 ps and 222.8 ps | s27, s30 |
 | Line and branch coverage | 90% | 100% and 100% at both levels | s26, s28 |
-| Mutants caught | at least 85% at each level | `qbank` 28 of 30 (93.3%), 19 of 20 in control, `qcache` 30 of 30, 20 of 20 in control | s26, s28 |
+| Mutants caught | at least 85% at each level | `qbank` 28 of 30 (93.3%), 19 of 20 in control, `qcache` 30 of 30, 20 of 20 in control | s26, s28, s31 |
 | Static IR drop | 1.0% partition, 2.0% top, 2% `VDD_SNS` | `qbank` 0.65%, `qcache` VDD 1.25%, VSS 1.48% and `VDD_SNS` 0.04%, with each bank at its own power | s26, s28 |
 | Slew | Liberty's and the SDC's limits | worst 248.6 ps in `qbank` and 290.4 ps in `qcache` against 320 ps, clock pins at TT 45.5 ps and 33.4 ps against 60 ps | s26, s28 |
 | Power at TT, `workload` | | `qbank` 46.32 mW, `qcache` 206.98 mW with the banks | s26, s28 |
@@ -120,6 +120,13 @@ R22 is a defect of that mend alone. Each finding is in
   every bank against the alarm, with configurations popping 60 and 220
   parked dequeues while it rises. `bench_alarm_stall_cycles` is 2.82 (run
   s28). Each of these tests fails on the RTL before its mend.
+- The `errors` run ends with a core reset while a header parity error is
+  counted and logged, and checks that `HEADER_ERRORS` and
+  `HEADER_ERROR_LOG` then read their reset value 0 (commit 723f142). It
+  fails on the RTL with the reset of the error log removed (run m05), and
+  the top's bench, coverage and mutants pass with it (run s31, 30 of 30
+  mutants and 20 of 20 in control caught). Runs s26 to s30 used the bench
+  before this check; the RTL and the layout did not change.
 
 The flow on `main` also differs from release 1.0's in these ways, all of
 them in builds d01, f01, f03 and f04 unless the item says otherwise:
